@@ -58,7 +58,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DPE_FLOW)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(DPE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DPE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DPE_FLOW)/place_repair.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.48
 
 # A smaller step than the stock 1.05 keeps the regions from diverging (GPL-0307). The first
 # placement, without pins, takes it from GLOBAL_PLACEMENT_ARGS.
@@ -85,6 +85,10 @@ export PRE_DETAIL_ROUTE_TCL = $(DPE_FLOW)/fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(DPE_FLOW)/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# The router's violations are written after every iteration, so that where they lie can be read
+# while it runs. The other arguments are the flow's own.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 
 # Fill without decap cells, whose Metal1 breaks the kit's M1.b spacing. Fill is placed before
 # detailed routing so that the router sees the final rows.

@@ -105,8 +105,12 @@ proc add_spares { unit copies } {
   }
 }
 
-# Boxes shrink onto the site and row grid, so that no legal cell position crosses them.
-proc add_region { unit x1 y1 x2 y2 } {
+# Boxes shrink onto the site and row grid, so that no legal cell position crosses them. The
+# placer sees only the instances of a region's own group, so a macro inside a region joins the
+# group: left out, the task SRAM was empty space to it, which put 1,085 directory cells
+# (20,568 um2) on the macro, and legalization packed them into the rows above it at 90 to 100%
+# (run route-2). The groups go after global placement (global_place.tcl).
+proc add_region { unit x1 y1 x2 y2 {macros {}} } {
   upvar 1 insts_of insts_of
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -121,7 +125,7 @@ proc add_region { unit x1 y1 x2 y2 } {
   set region [odb::dbRegion_create $block $unit]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $unit]
-  foreach inst [dict get $insts_of $unit] {
+  foreach inst [concat [dict get $insts_of $unit] $macros] {
     $group addInst $inst
   }
   utl::info FLW 910 "Region $unit: [llength [dict get $insts_of $unit]] cells in\
@@ -137,6 +141,7 @@ foreach inst [$block getInsts] {
     set bank_orient($bank) [$inst getOrient]
   } elseif { [regexp {^u_task_table[./]u_sram[./]u_macro$} $name] } {
     set task_box [$inst getBBox]
+    set task_sram $inst
   }
 }
 
@@ -189,4 +194,4 @@ foreach unit {registers host} {
   add_region $unit $west $middle_bottom [expr {$west + $width}] $middle_top
   set west [expr {$west + $width + $halo}]
 }
-add_region directory $west $middle_bottom [$core xMax] $middle_top
+add_region directory $west $middle_bottom [$core xMax] $middle_top [list $task_sram]
