@@ -949,9 +949,12 @@ tied low and the gates are kept from optimization.
    * - directory
      - 40, the same mix four times
      - 8
-     - 40%
+     - 44.5% of the region beside the task SRAM
 
 That is 192 spare cells, against the change's one flop and about six gates in
-each arbiter. The rest of the block is placed at 55%, so the regions of the
-arbiters and the directory keep room for the new cells next to the logic they
-join.
+each arbiter. The placer's target density is 48%, above every region's fill, so
+that each unit spreads over its region instead of packing part of it; the
+regions of the arbiters and the directory then keep room for the new cells next
+to the logic they join. The task SRAM is a member of the directory's placement
+group, since the placer counts only a group's own instances as fixed area there
+(run route-3).

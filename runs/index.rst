@@ -91,6 +91,16 @@ until the layout is extracted.
      - not finished
      - 0.838 (55.8% utilization)
      - route-2.rst
+   * - route-3
+     - aa4ac26
+     - detailed routing of route-2's global route, stopped in the second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 155,487 after the first pass
+     - 0.838
+     - route-3.rst
 
 ci-1 is the CI sequence on a clean clone of commit 44e5621, after the command buffer's spare
 register was removed. It took 12 minutes on 15 cores and passed every step: unit benches,
