@@ -84,7 +84,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_DETAIL_ROUTE_TCL = $(DPE_FLOW)/fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(DPE_FLOW)/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna repair after detailed routing is done by route_post.tcl, which takes the fill out first.
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # The router's violations are written after every iteration, so that where they lie can be read
 # while it runs. The other arguments are the flow's own.
