@@ -114,9 +114,14 @@ against the same rules as the first floorplan.
        the bank channels (40,924 in ten rounds). The read return now has
        its first stage in each bank channel and the vertical channels
        beside the rows hold no cells (run route-1), and the middle band is
-       taller (DR-20). Run route-2's final global route leaves no overflow
+       taller (DR-20). Run route-2's final global route left no overflow
        between the SRAMs (33 tiles over, all in the middle band above the
-       task SRAM). Detailed routing of that run had not finished.
+       task SRAM). Run route-4, with the units spread over their regions,
+       routes globally with no overflow on any layer, and its detailed route
+       reached no violations after 22 passes; its longest passes were spent
+       at the west channel's mouth beside bank 6, where host data and write
+       buses enter the channel. That run's antenna repair failed, so the
+       routed database is still to come.
    * - DR-9
      - Each SRAM clock was planned on the same leaf as its 64 capture
        registers. The kit's fanout limit of 8 makes that impossible, and the
@@ -128,8 +133,9 @@ against the same rules as the first floorplan.
        clock gate. The clock script checks their skew at 0.2 ns at most.
      - The clock script at every corner in both modes: 0.105, 0.090 and
        0.080 ns at slow, typical and fast on placement parasitics (run
-       route-2). Still open: the same on the routed design, and the SRAM read
-       paths in the sign-off ``slack`` check.
+       route-2), and 0.042, 0.034 and 0.035 ns on run route-4's clock tree.
+       Still open: the same on the routed design, and the SRAM read paths in
+       the sign-off ``slack`` check.
    * - DR-10
      - Promises for the ready map could pin every entry. With 24 lines and 25
        queued read tasks of two lines each, the queued tasks' promises pin all

@@ -7,7 +7,7 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish congestion check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place cts grt route finish eco congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -49,6 +49,22 @@ route: | $(DPE_RESULTS)/5_1_grt.odb
 finish: | $(DPE_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Timing ECO on the routed database (flow/route_eco.tcl), in a flow variant of its own, so that
+# the base result stays as the detailed router left it: repair on extracted parasitics, then
+# incremental routing of the touched nets, fill and GDS.
+ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
+ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
+
+eco: | $(DPE_RESULTS)/5_route.odb
+	rm -rf $(ECO_RESULTS) $(DPE_WORK)/logs/ihp-sg13g2/dpe/eco $(DPE_WORK)/reports/ihp-sg13g2/dpe/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
+	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) DPE_ECO_INPUT=5_4_routed.odb \
+	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 congestion: | $(DPE_RESULTS)/3_place.odb
 	DPE_ODB=$(DPE_RESULTS)/3_place.odb DPE_OUT=$(DPE_REPORTS)/congestion QT_QPA_PLATFORM=offscreen \

@@ -101,6 +101,26 @@ until the layout is extracted.
      - 155,487 after the first pass
      - 0.838
      - route-3.rst
+   * - ci-3
+     - aa4ac26
+     - global placement, from a clean checkout of commit 08f8b9a by ``bash .ci/run``
+     - -0.047
+     - -0.21
+     - -0.032
+     - not run
+     - not run
+     - 0.698
+     - this table
+   * - route-4
+     - aa4ac26
+     - clock tree, global route, repair, detailed route; antenna repair failed
+     - -0.05 (global-route parasitics)
+     - -0.05
+     - -0.07
+     - 0 (global route, all layers)
+     - 0 router violations after 22 passes; 598 antenna violations unrepaired
+     - 0.854
+     - route-4.rst
 
 ci-1 is the CI sequence on a clean clone of commit 44e5621, after the command buffer's spare
 register was removed. It took 12 minutes on 15 cores and passed every step: unit benches,
@@ -115,3 +135,9 @@ channel, the new band heights and the bench's victim-order sweep. It took 10.5 m
 every step (28 of 30 and 16 of 20 mutants caught, coverage 99.8% of lines and 98.4% of
 branches). Its placement equals the one that run route-2 took on, at -0.476 ns slow-corner setup
 with ideal clocks, which the clock tree stage's repair brought to -0.137 ns.
+
+ci-3 is the CI sequence on a clean clone of commit 08f8b9a, with the task SRAM in the directory's
+placement group and a placement density of 0.48. It took 16 minutes beside a global route and
+passed every step (28 of 30 and 16 of 20 mutants, coverage 99.8% of lines and 98.4% of branches,
+51.7% utilization at floorplan and 52.9% placed, all nine chains flushed). Its placement equals
+run route-4's.

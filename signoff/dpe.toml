@@ -3,10 +3,14 @@ include = ["signoff/dpe.limits.toml", "signoff/dpe_power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow variant: base, or eco for the timing ECO on the routed database (make eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/dpe/results/ihp-sg13g2/dpe/base/1_2_yosys.v"
-odb = "build/dpe/results/ihp-sg13g2/dpe/base/6_final.odb"
-gds = "build/dpe/results/ihp-sg13g2/dpe/base/6_final.gds"
+odb = "build/dpe/results/ihp-sg13g2/dpe/$variant/6_final.odb"
+gds = "build/dpe/results/ihp-sg13g2/dpe/$variant/6_final.gds"
 
 # Timing modes
 [[mode]]

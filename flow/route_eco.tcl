@@ -1,0 +1,112 @@
+# Timing ECO on the routed database
+# Setup and hold are repaired on parasitics extracted from the routed wires. Only the nets whose
+# pins changed, or whose cells were resized or moved, lose their wires and are routed again; the
+# rest of the layout stays as the detailed router left it. Reads DPE_ECO_INPUT (a routed database
+# in the results folder) and writes 5_route.odb and 5_route.sdc.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(DPE_ECO_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+proc dpe_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  file delete $::env(DESIGN_NAME).totCap
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc dpe_report { label } {
+  puts "ECO $label:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Every signal net's pins, and every instance's cell and place, before the repair
+proc dpe_snapshot { block } {
+  set snapshot [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
+    dict set snapshot net [$net getName] [lsort $pins]
+  }
+  foreach inst [$block getInsts] {
+    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+dpe_extract 5_4_route_eco_before
+dpe_report "before repair, extracted"
+set before [dpe_snapshot $block]
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed, and nets on new, resized or moved cells, are routed again
+set after [dpe_snapshot $block]
+set touched [dict create]
+dict for {name pins} [dict get $after net] {
+  if { ![dict exists $before net $name] || [dict get $before net $name] ne $pins } {
+    dict set touched $name 1
+  }
+}
+set changed_insts 0
+dict for {name shape} [dict get $after inst] {
+  if { [dict exists $before inst $name] && [dict get $before inst $name] eq $shape } {
+    continue
+  }
+  incr changed_insts
+  foreach term [[$block findInst $name] getITerms] {
+    set net [$term getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances; wires removed from $rerouted of [dict size $touched] touched nets."
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets."
+}
+
+dpe_extract 5_4_route_eco_after
+dpe_report "after repair and routing, extracted"
+
+# New nets apart from instance names, as after detailed routing
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename [$net getName]_net
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
