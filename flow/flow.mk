@@ -7,7 +7,7 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish eco congestion check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place cts grt route route-resume finish eco congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -45,6 +45,13 @@ ROUTE_CORES = 12
 route: | $(DPE_RESULTS)/5_1_grt.odb
 	rm -f $(DPE_RESULTS)/5_2_route.odb $(DPE_RESULTS)/5_3_fillcell.odb $(DPE_RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The detailed router's result is kept as 5_2_route_drt.odb before antenna repair (route_post.tcl).
+# Where a stop ended the stage after that, it is resumed from there.
+route-resume: | $(DPE_RESULTS)/5_2_route_drt.odb
+	rm -f $(DPE_RESULTS)/5_2_route.odb $(DPE_RESULTS)/5_3_fillcell.odb $(DPE_RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: | $(DPE_RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -76,8 +76,11 @@ register tree, which the trim step could delay by two buffers only.
 A trial on the same placement (clock tree stage only, not committed, no global route kept) took
 padding buffers out of late subtrees, let the trim step add up to four buffers, and delayed each
 SRAM's capture branch as a whole ahead of its root. Skew came to 0.667 ns at slow, and insertion
-to 3.093 ns: the skew is within reach, the insertion delay is not, since the latest sink is on the
-register tree below its 0.72 ns of root padding and a 0.43 ns leaf wire. The clock tree is open.
+to 3.093 ns. Only 28 of the 5,529 sinks arrived after 2.95 ns there, on a few leaves of the
+directory and task table: the latest three (``u_directory/res_line``) hang from a second-level
+leaf buffer that sits about 630 um from its driver and 400 um from its loads, and the register
+tree's root carries the 0.72 ns of padding that matches it to the gated branches. Those few
+leaves, not the whole tree, set the insertion delay. The clock tree is open.
 
 ``scripts/scan_flush`` on the clock-tree database flushes all nine chains (eight of 689 or 690
 flops on ``clk``, 54 on ``fw_clk``) at their database lengths in 1,388 shifts. It first failed to
