@@ -10,7 +10,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 proc dpe_extract { name } {
-  define_process_corner -ext_model_index 0 X
+  if { ![info exists ::dpe_extraction_corner] } {
+    define_process_corner -ext_model_index 0 X
+    set ::dpe_extraction_corner X
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   file delete $::env(DESIGN_NAME).totCap
