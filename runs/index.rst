@@ -121,6 +121,16 @@ until the layout is extracted.
      - 0 router violations after 22 passes; 598 antenna violations unrepaired
      - 0.854
      - route-4.rst
+   * - route-5
+     - aa4ac26
+     - detailed route of route-4's global route again, antenna repair's reroute unfinished
+     - -0.05 (global-route parasitics)
+     - -0.05
+     - -0.07
+     - 0 (global route, all layers)
+     - 0 router violations after 22 passes; after 2,422 diodes the reroute stood at 60,324
+     - 0.854
+     - route-5.rst
 
 ci-1 is the CI sequence on a clean clone of commit 44e5621, after the command buffer's spare
 register was removed. It took 12 minutes on 15 cores and passed every step: unit benches,

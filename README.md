@@ -12,8 +12,10 @@ and the project's own Tcl hooks.
 **Status: not signed off.** The design has been taken through the clock tree, global routing
 with no overflow, and a detailed route that reached no violations in 22 passes (run route-4).
 Antenna repair after that route stopped in legalization and nothing was written, so there is no
-routed database, GDS or whole `signoff run` yet; the route is to be repeated with the repair
-fixed. While anything is pending or unrun, the design is not signed off. The RTL of the base
+routed database, GDS or whole `signoff run` yet. Run route-5 repeated the route pass for pass
+and kept its result, and its antenna repair (598 violations, 2,422 diodes) started a second full
+detailed route that the session's end stopped. While anything is pending or unrun, the design is
+not signed off. The RTL of the base
 revision is frozen at commit aa4ac26.
 
 ## Targets
@@ -92,7 +94,9 @@ The design is not signed off. What stands between it and sign-off:
   route reached no violations after 22 passes (2 hours 4 minutes at 12 threads), and the flow's
   antenna repair then stopped in legalization, since fill placed ahead of routing left no room
   for its diodes; nothing was written. `flow/route_post.tcl` now keeps the routed database and
-  takes the fill out for the repair (commit 8bf4d37); the route has to be repeated with it. So IR
+  takes the fill out for the repair (commit 8bf4d37). In run route-5 that repair inserted 2,422
+  diodes and the reroute after it started over from the guides (67,397 violations after its first
+  pass); antenna repair on the global route, before detailed routing, is the next change. So IR
   drop, power, DRC, LVS, antennas, extracted timing, the clock figures on extracted parasitics
   and `runs/signoff.csv` have no figure yet, and `signoff/pending` lists only what has been
   judged. `make signoff` and `make views` are written and wait for the GDS.
