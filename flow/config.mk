@@ -50,6 +50,9 @@ export FASTROUTE_TCL = $(DPE_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(DPE_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(DPE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DPE_FLOW)/regions.tcl
+# Depth in um of the cell-free areas at the vertical channels' mouths in the middle band
+# (flow/macros.tcl); 0 leaves them out.
+export DPE_MOUTH_KEEPOUT ?= 0
 export TAPCELL_TCL = $(DPE_FLOW)/tapcell.tcl
 export PDN_TCL = $(DPE_FLOW)/pdn.tcl
 
@@ -83,8 +86,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(DPE_FLOW)/route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(DPE_FLOW)/fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(DPE_FLOW)/route_post.tcl
+# Antenna diodes go in on the global route (flow/grt_antenna.tcl), with a margin of 20% on the
+# ratio for the detailed router's longer wires. After detailed routing the antennas are only
+# checked (route_post.tcl): a repair there moved 681 cells and restarted the router (run route-5).
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-# Antenna repair after detailed routing is done by route_post.tcl, which takes the fill out first.
+export DPE_ANTENNA_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # The router's violations are written after every iteration, so that where they lie can be read

@@ -395,6 +395,121 @@ foreach inst $moved {
 }
 detailed_placement
 
+# Late subtrees
+# The tree builder pads its branches with delay buffers (delaybuf_*) against its own estimate of
+# the slowest branch. Once the gated and capture branches are rebuilt here, a padded subtree can
+# hold the latest sinks, and its padding then only adds insertion delay. Such a padding buffer is
+# taken out, the latest subtree first, where every sink below it still arrives one buffer delay
+# after the earliest sink of the tree, so that the skew does not grow.
+proc clock_sink_arrivals { } {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) < 1e6 } {
+      dict set arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc subtree_sinks { inst } {
+  set sinks {}
+  set pending [list [[$inst findITerm X] getNet]]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if { [$pin getIoType] ne "INPUT" } {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if { [string match sg13g2_buf_* $master] } {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif { [string match *lgcp* $master] } {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+set stage_delay 0.12
+set padding_removed 0
+for { set round 0 } { $round < 40 } { incr round } {
+  estimate_parasitics -placement
+  set arrivals [clock_sink_arrivals]
+  set values [dict values $arrivals]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set candidates {}
+  dict for {pin arrival} $arrivals {
+    if { $arrival < $latest - 0.1 } {
+      continue
+    }
+    set net [$pin getNet]
+    for { set level 0 } { $level < 24 } { incr level } {
+      set driver [driver_of $net]
+      if { $driver eq "" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match *lgcp* $master] } {
+        set net [[$inst findITerm CLK] getNet]
+        continue
+      }
+      if { ![string match sg13g2_buf_* $master] } {
+        break
+      }
+      if { [string match *delaybuf_* [$inst getName]] && $inst ni $candidates } {
+        lappend candidates $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set best ""
+  set best_earliest 0.0
+  foreach inst $candidates {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set fanout [expr {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1}]
+    if { $fanout > 8 || [llength [$input getBTerms]] } {
+      continue
+    }
+    set low 1e9
+    foreach sink [subtree_sinks $inst] {
+      if { [dict exists $arrivals $sink] } {
+        set low [expr {min($low, [dict get $arrivals $sink])}]
+      }
+    }
+    if { $low - $stage_delay >= $earliest && $low > $best_earliest } {
+      set best $inst
+      set best_earliest $low
+    }
+  }
+  if { $best eq "" } {
+    break
+  }
+  set input [[$best findITerm A] getNet]
+  set output [[$best findITerm X] getNet]
+  set loads [lmap pin [$output getITerms] { if { [$pin getIoType] eq "INPUT" } { set pin } else { continue } }]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $input
+  }
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output
+  incr padding_removed
+}
+utl::info FLW 959 [format "%d padding buffers removed from late subtrees, latest sink at %.3f ns, earliest at %.3f ns." \
+  $padding_removed $latest $earliest]
+
 # Early leaves
 # Leaves close to the root clock their registers up to 0.75 ns before the latest ones, which
 # alone puts the skew over its limit. Each such leaf gets one or two buffers ahead of it, in
@@ -428,7 +543,7 @@ dict for {net span} $leaf_arrivals {
     continue
   }
   set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
-  set stages [expr {min($stages, 2, int(($latest - $last) / $stage_delay))}]
+  set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
   for { set stage 0 } { $stage < $stages } { incr stage } {
     set input [$leaf findITerm A]
     set feed [$input getNet]
@@ -436,6 +551,36 @@ dict for {net span} $leaf_arrivals {
     set delay [place_buffer trim_[incr number] $buffer [list $input]]
     $delay connect $feed
     set leaf [$delay getInst]
+  }
+  if { $stages > 0 } {
+    incr trimmed
+  }
+}
+
+# Capture branches are delayed as a whole, ahead of their root, so that an SRAM clock keeps its
+# place among its capture registers.
+set arrivals [clock_sink_arrivals]
+foreach root [$block getInsts] {
+  if { ![string match capture_root_* [$root getName]] } {
+    continue
+  }
+  set times [lmap sink [subtree_sinks $root] {
+    if { [dict exists $arrivals $sink] } { dict get $arrivals $sink } else { continue }
+  }]
+  if { ![llength $times] } {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set last [tcl::mathfunc::max {*}$times]
+  set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
+  set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    set delay [place_buffer trim_[incr number] $buffer [list $input]]
+    $delay connect $feed
+    set root [$delay getInst]
   }
   if { $stages > 0 } {
     incr trimmed

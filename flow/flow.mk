@@ -32,12 +32,15 @@ cts: | $(DPE_RESULTS)/3_place.odb
 # Repair on global-route parasitics takes two passes, since the first one's rerouted nets detour
 # again (run signoff-1).
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+# Antenna diodes go in on the global route, after the repairs (flow/grt_antenna.tcl).
+GRT_ANTENNA = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 
 grt: | $(DPE_RESULTS)/4_cts.odb
 	rm -f $(DPE_RESULTS)/5_*.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(GRT_REPAIR)1
 	$(GRT_REPAIR)2
+	$(GRT_ANTENNA)
 
 # The detailed router's result depends on its thread count too.
 ROUTE_CORES = 12
@@ -107,6 +110,7 @@ $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(GRT_REPAIR)1
 	$(GRT_REPAIR)2
+	$(GRT_ANTENNA)
 
 $(DPE_RESULTS)/5_route.odb: | $(DPE_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

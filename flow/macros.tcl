@@ -70,3 +70,24 @@ create_blockage -region [lmap value [list [$task_box xMin] [$row_c yMax] [$task_
   expr {double($value) / $units}
 }]
 
+
+# Channel mouths in the middle band
+# Every signal between the middle band and the bank rows turns out of a vertical channel at its
+# mouth. With cells standing there, their pins took the Metal2 tracks that the turning wires
+# needed, and the detailed router spent about half of run route-4 on one 50 um square at the
+# west channel's north mouth. The mouths stay free of cells, DPE_MOUTH_KEEPOUT um deep and as
+# wide as the channel with the same margin on each side.
+set keepout [expr {[info exists ::env(DPE_MOUTH_KEEPOUT)] ? $::env(DPE_MOUTH_KEEPOUT) : 0}]
+if { $keepout > 0 } {
+  set band_bottom [[$banks(3) getBBox] yMax]
+  set band_top [[$banks(6) getBBox] yMin]
+  foreach column {0 1} {
+    set west [expr {double([[$banks($column) getBBox] xMax]) / $units - $keepout}]
+    set east [expr {double([[$banks([expr {$column + 1}]) getBBox] xMin]) / $units + $keepout}]
+    foreach {y1 y2} [list $band_bottom [expr {$band_bottom + ($halo + $keepout * $units)}] \
+      [expr {$band_top - ($halo + $keepout * $units)}] $band_top] {
+      create_blockage -region [list $west [expr {double($y1) / $units}] $east [expr {double($y2) / $units}]]
+    }
+  }
+  utl::info FLW 903 "Channel mouths in the middle band kept free of cells, $keepout um deep."
+}

@@ -1,17 +1,11 @@
-# After detailed routing: antenna repair with room for the diodes, fill, net names
-# The routed database is kept before the repair, so that a failure there costs no routing.
+# After detailed routing: the routed database kept, antennas checked, net names
+# The routed database is kept first, so that a failure in a later step costs no routing.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
-# Fill is placed ahead of detailed routing, so the rows hold no room for the diodes of antenna
-# repair, and the flow's own repair stopped in legalization (DPL-0036, run route-4). The fill
-# comes out for the repair and its one reroute, and goes back afterwards.
-remove_fillers
-if { [repair_antennas] } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_antenna.log {*}$::env(DETAILED_ROUTE_ARGS)
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Antennas are repaired on the global route (grt_antenna.tcl) and only checked here. Repaired
+# here, with the fill taken out, the diodes moved 681 cells in legalization and the router
+# started over from the guides (run route-5). What is left stands in the report for the record.
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_post.log
 
 # Net names apart from instance names
 # The clock tree hooks name each new buffer's output net after the buffer, which Verilog readers

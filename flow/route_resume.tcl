@@ -1,5 +1,5 @@
 # The end of the detailed routing stage, resumed from the routed database that route_post.tcl
-# keeps (5_2_route_drt.odb): antenna repair, fill and net names as in the stage, then its checks
+# keeps (5_2_route_drt.odb): antenna check and net names as in the stage, then its checks
 # and its database. Used by make route-resume when the router's result survived a stop.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
