@@ -33,6 +33,26 @@ proc driver_of { net } {
   return ""
 }
 
+# Clock arrivals on global-route parasitics
+# Clock wires that cross a bank row detour through a vertical channel, which the placement
+# estimate does not see: on the tree of run route-6, sinks arrived 0.67 ns later at the global
+# route than the estimate said, and the skew was 1.64 ns against 0.64 ns. The tree is therefore
+# balanced on a global route of the whole design, which each edit below reroutes incrementally.
+set ::dpe_clock_grt_open 0
+proc clock_route_open { } {
+  if { !$::dpe_clock_grt_open } {
+    global_route -start_incremental
+    set ::dpe_clock_grt_open 1
+  }
+}
+proc clock_estimate { } {
+  if { $::dpe_clock_grt_open } {
+    global_route -end_incremental -allow_congestion -congestion_iterations 3
+    set ::dpe_clock_grt_open 0
+  }
+  estimate_parasitics -global_routing
+}
+
 # A clock buffer at the centroid of its loads, on a net of its own name
 proc place_buffer { name master pins } {
   set block [ord::get_db_block]
@@ -320,12 +340,85 @@ foreach name $::dpe_sram_clocks {
 }
 detailed_placement
 
+# Global route for the clock arrivals, with the layers and wire rules of the routing stage
+source [file join $::env(DPE_FLOW) fastroute.tcl]
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -allow_congestion -congestion_iterations 3
+
+# Round trips
+# The tree builder places a buffer where its estimate of wire length is least, which can be
+# beyond a bank row from its driver and from some of its loads: delaybuf_38 stood north of bank
+# 7, fed from the middle band and feeding a branch back there, so both wires went round the
+# macro through a channel (0.79 ns at the fast corner, run route-6). Such a buffer moves to the
+# centroid of its driver and of its loads on the driver's side, so that only the wires to the
+# far loads cross the row. Bands are counted by bank rows whose middle lies below a point.
+set ::dpe_bank_rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match *g_bank* [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend ::dpe_bank_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set ::dpe_bank_rows [lsort -integer -unique $::dpe_bank_rows]
+proc band_of { pin } {
+  lassign [$pin getAvgXY] found x y
+  set band 0
+  foreach middle $::dpe_bank_rows {
+    if { $middle < $y } {
+      incr band
+    }
+  }
+  return $band
+}
+clock_route_open
+set returned 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if { $input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $input]
+  if { $driver eq "" } {
+    continue
+  }
+  set home [band_of $driver]
+  if { [band_of [$inst findITerm X]] == $home } {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set count 1
+  foreach pin [$output getITerms] {
+    if { [$pin getIoType] eq "INPUT" && [band_of $pin] == $home } {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      incr count
+    }
+  }
+  if { $count == 1 } {
+    continue
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  incr returned
+  utl::info FLW 960 "[$inst getName] moved back to its driver's side of the bank row."
+}
+utl::info FLW 961 "$returned clock buffers moved out of round trips across bank rows."
+detailed_placement
+
 # Long wires on late paths
 # Where the H-tree crosses a bank row, a branch buffer sits at the far end of a wire of up to
 # 0.8 mm and its registers arrive last. On the path to each register within 0.1 ns of the
 # latest, through clock gates, the buffer with the longest input wire (over 300 um) is moved
 # halfway from its driver to its loads' centroid, which splits the wire's delay.
-estimate_parasitics -placement
+clock_estimate
 set latest 0.0
 set sink_arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -377,6 +470,7 @@ foreach item $sink_arrivals {
     lappend moved $target
   }
 }
+clock_route_open
 foreach inst $moved {
   lassign [[driver_of [[$inst findITerm A] getNet]] getAvgXY] found feed_x feed_y
   set load_x 0
@@ -442,7 +536,7 @@ proc subtree_sinks { inst } {
 set stage_delay 0.12
 set padding_removed 0
 for { set round 0 } { $round < 40 } { incr round } {
-  estimate_parasitics -placement
+  clock_estimate
   set arrivals [clock_sink_arrivals]
   set values [dict values $arrivals]
   set latest [tcl::mathfunc::max {*}$values]
@@ -496,6 +590,7 @@ for { set round 0 } { $round < 40 } { incr round } {
   if { $best eq "" } {
     break
   }
+  clock_route_open
   set input [[$best findITerm A] getNet]
   set output [[$best findITerm X] getNet]
   set loads [lmap pin [$output getITerms] { if { [$pin getIoType] eq "INPUT" } { set pin } else { continue } }]
@@ -515,7 +610,7 @@ utl::info FLW 959 [format "%d padding buffers removed from late subtrees, latest
 # alone puts the skew over its limit. Each such leaf gets one or two buffers ahead of it, in
 # its own place, until its earliest sink is within 0.6 ns of the latest. Capture leaves are
 # left as they are, since their SRAM's clock pin sits on only one of them.
-estimate_parasitics -placement
+clock_estimate
 set window 0.6
 set stage_delay 0.12
 set latest 0.0
@@ -536,6 +631,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 }
 set trimmed 0
 set number 0
+clock_route_open
 dict for {net span} $leaf_arrivals {
   lassign $span earliest last
   set leaf [[driver_of $net] getInst]
@@ -558,7 +654,8 @@ dict for {net span} $leaf_arrivals {
 }
 
 # Capture branches are delayed as a whole, ahead of their root, so that an SRAM clock keeps its
-# place among its capture registers.
+# place among its capture registers. The arrivals are those read before the early leaves were
+# delayed, since a capture branch and a leaf share no sink.
 set arrivals [clock_sink_arrivals]
 foreach root [$block getInsts] {
   if { ![string match capture_root_* [$root getName]] } {
@@ -588,14 +685,22 @@ foreach root [$block getInsts] {
 }
 utl::info FLW 957 [format "%d early leaves delayed by %d buffers, latest sink at %.3f ns." $trimmed $number $latest]
 detailed_placement
+clock_estimate
+set arrivals [clock_sink_arrivals]
+set values [dict values $arrivals]
+utl::info FLW 962 [format "Clock sinks on global-route parasitics: latest %.3f ns, earliest %.3f ns." \
+  [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
 
 # Constraints with the built tree
 # The port budgets count from the tree's mean arrival, so the SDC is read again now.
 set ::clock_tree_built 1
 source $::env(DPE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
+# Timing is repaired on placement parasitics, as the flow does at this stage: with global-route
+# parasitics and incremental rerouting the resizer stopped (EST-0104). The routing stage repairs
+# again on its own global route.
+estimate_parasitics -placement
 repair_timing_helper
 
 # Buffer chains
