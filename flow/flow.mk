@@ -34,6 +34,9 @@ cts: | $(DPE_RESULTS)/3_place.odb
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 # Antenna diodes go in on the global route, after the repairs (flow/grt_antenna.tcl).
 GRT_ANTENNA = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
+# Then a full global route with the diodes in place (flow/grt_reroute.tcl), at the thread count
+# of run route-9.
+GRT_REROUTE = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/grt_reroute.tcl RUN_LOG_NAME_STEM=5_1_regrt
 
 grt: | $(DPE_RESULTS)/4_cts.odb
 	rm -f $(DPE_RESULTS)/5_*.odb
@@ -41,6 +44,7 @@ grt: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REPAIR)1
 	$(GRT_REPAIR)2
 	$(GRT_ANTENNA)
+	$(GRT_REROUTE)
 
 # The detailed router's result depends on its thread count too.
 ROUTE_CORES = 12
@@ -111,6 +115,7 @@ $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REPAIR)1
 	$(GRT_REPAIR)2
 	$(GRT_ANTENNA)
+	$(GRT_REROUTE)
 
 $(DPE_RESULTS)/5_route.odb: | $(DPE_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

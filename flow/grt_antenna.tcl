@@ -2,14 +2,17 @@
 # Repaired after detailed routing, the diodes moved 681 cells in legalization and the router
 # started again from the guides (67,397 violations after its first pass, run route-5). Here the
 # diodes go in while the wires are still guides, so that detailed routing sees them from its
-# first pass. The margin leaves room for the detailed router's longer wires.
+# first pass. The margin leaves room for the detailed router's longer wires. The repair inserts
+# diodes only (run route-8). Its reroute of each repaired net, not its jumpers, was what slowed
+# the detailed router of run route-7, so the global route is run again afterwards
+# (grt_reroute.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $::env(DPE_FLOW) fastroute.tcl]
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(DPE_ANTENNA_MARGIN)
+repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(DPE_ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

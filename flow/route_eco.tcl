@@ -54,7 +54,22 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing_helper
+
+# Only new and resized cells move in legalization: the others are locked around it, so that the
+# wires on them stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name]
+       && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed, and nets on new, resized or moved cells, are routed again
@@ -91,9 +106,7 @@ utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances; wires re
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
+# Antennas are only checked, as after the detailed route (route_post.tcl).
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

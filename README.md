@@ -78,7 +78,7 @@ a single-threaded global route (run ci-3).
 |---|---|
 | `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database |
 | `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, reroute of the touched nets, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco`. Written, not yet run |
-| `make route-resume` | the end of the routing stage (antenna repair, fill, checks) from the router's kept result `5_2_route_drt.odb`, where a stop ended the stage after detailed routing. Written, not yet run |
+| `make route-resume` | the end of the routing stage (antenna check, net names, the stage's checks) from the router's kept result `5_2_route_drt.odb`, where a stop ended the stage after detailed routing. Written, not yet run |
 | `make signoff` | everything up to GDS if missing, then `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views into `build/dpe/views`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make checks` | scan flush, four-state reset, clock insertion delay, skew and slew, utilization and top-metal rules on the latest database |
