@@ -120,8 +120,11 @@ against the same rules as the first floorplan.
        routes globally with no overflow on any layer, and its detailed route
        reached no violations after 22 passes; its longest passes were spent
        at the west channel's mouth beside bank 6, where host data and write
-       buses enter the channel. That run's antenna repair failed, so the
-       routed database is still to come.
+       buses enter the channel. Run route-9, the first routed GDS, has no
+       overflow on any layer in its final global route (the one that
+       detailed routing took), so none in the channels between the SRAMs,
+       and its detailed route reached no violations after 11 passes. Closed
+       by run route-9.
    * - DR-9
      - Each SRAM clock was planned on the same leaf as its 64 capture
        registers. The kit's fanout limit of 8 makes that impossible, and the
@@ -134,8 +137,10 @@ against the same rules as the first floorplan.
      - The clock script at every corner in both modes: 0.105, 0.090 and
        0.080 ns at slow, typical and fast on placement parasitics (run
        route-2), and 0.042, 0.034 and 0.035 ns on run route-4's clock tree.
-       Still open: the same on the routed design, and the SRAM read paths in
-       the sign-off ``slack`` check.
+       On run route-9's routed design with its extracted parasitics: 0.039,
+       0.027 and 0.021 ns at slow, typical and fast, in both modes. Closed
+       by run route-9. The SRAM read paths stand in sign-off's ``slack``
+       check, whose slow-corner setup misses are listed as pending.
    * - DR-10
      - Promises for the ready map could pin every entry. With 24 lines and 25
        queued read tasks of two lines each, the queued tasks' promises pin all

@@ -67,6 +67,8 @@ finish: | $(DPE_RESULTS)/5_route.odb
 # Timing ECO on the routed database (flow/route_eco.tcl), in a flow variant of its own, so that
 # the base result stays as the detailed router left it: repair on extracted parasitics, then
 # incremental routing of the touched nets, fill and GDS.
+# The ECO's router runs at a count of its own, so that it can run beside a sign-off run.
+ECO_CORES = 8
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
 
@@ -75,7 +77,7 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) DPE_ECO_INPUT=5_4_routed.odb \
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=5_4_routed.odb \
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds

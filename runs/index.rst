@@ -131,6 +131,46 @@ until the layout is extracted.
      - 0 router violations after 22 passes; after 2,422 diodes the reroute stood at 60,324
      - 0.854
      - route-5.rst
+   * - route-6
+     - aa4ac26
+     - clock tree with late padding out, global route, repair, antenna repair; detailed route stopped
+     - -0.21 (global-route parasitics)
+     - -3.94
+     - -0.80
+     - 0 (global route, all layers)
+     - 111,345 after the first pass; stopped
+     - not measured
+     - route-6.rst
+   * - route-7
+     - aa4ac26
+     - clock tree balanced on a global route; antenna repair with jumpers; detailed route stopped
+     - -0.25 (global-route parasitics)
+     - -2.67
+     - -0.05
+     - 0 (global route, all layers)
+     - 10,880 after eight passes; stopped
+     - not measured
+     - route-7.rst
+   * - route-8
+     - aa4ac26
+     - route-7's tree, antenna repair with diodes only; detailed route stopped
+     - -0.54 (global-route parasitics)
+     - -14.21
+     - -0.10
+     - 0 (global route, all layers)
+     - 84,596 after the first pass; stopped
+     - not measured
+     - route-8.rst
+   * - route-9
+     - aa4ac26
+     - route-8's diodes, full global route, detailed route, fill, GDS, whole sign-off
+     - -1.614 (sign-off, extracted)
+     - -234.5
+     - +0.014 (sign-off, fast)
+     - 0 (global route, all layers)
+     - 0 router violations after 11 passes; 316 antenna nets
+     - 0.856
+     - route-9.rst
 
 ci-1 is the CI sequence on a clean clone of commit 44e5621, after the command buffer's spare
 register was removed. It took 12 minutes on 15 cores and passed every step: unit benches,

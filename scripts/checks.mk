@@ -11,10 +11,15 @@ latest = $(firstword $(wildcard $(addprefix $(DPE_RESULTS)/,$(1))))
 
 checks: check-reset check-scan check-clock check-layout
 
+# Each recipe runs every one of its checks and fails at the end if any failed, so that a miss on
+# the clock-tree database does not hide the final one.
+
 # Four-state reset on the synthesized netlist, and on the final one once it exists
 check-reset:
-	scripts/reset_xcheck $(DPE_RESULTS)/1_2_yosys.v
-	$(if $(wildcard $(DPE_RESULTS)/6_final.v),scripts/reset_xcheck $(DPE_RESULTS)/6_final.v)
+	status=0; \
+	scripts/reset_xcheck $(DPE_RESULTS)/1_2_yosys.v || status=1; \
+	$(if $(wildcard $(DPE_RESULTS)/6_final.v),scripts/reset_xcheck $(DPE_RESULTS)/6_final.v || status=1;) \
+	exit $$status
 
 # Scan flush on the latest stitched database, with the flow's netlist when it wrote one
 check-scan:
@@ -23,16 +28,20 @@ check-scan:
 
 # Clock tree after clock tree synthesis, and on the final database with its parasitics
 check-clock:
-	CLOCK_DATABASE=$(DPE_RESULTS)/4_cts.odb $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	status=0; \
+	CLOCK_DATABASE=$(DPE_RESULTS)/4_cts.odb $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1; \
 	$(if $(wildcard $(DPE_RESULTS)/6_final.odb),CLOCK_DATABASE=$(DPE_RESULTS)/6_final.odb \
 	  $(if $(wildcard $(DPE_RESULTS)/6_final.spef),CLOCK_SPEF=$(DPE_RESULTS)/6_final.spef) \
-	  $(CHECK_OPENROAD) scripts/clock_tree.tcl)
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1;) \
+	exit $$status
 
 # Utilization and top-metal rules at floorplan and on the latest placed or routed database
 check-layout:
-	LAYOUT_DATABASE=$(DPE_RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/layout_rules.tcl
+	status=0; \
+	LAYOUT_DATABASE=$(DPE_RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/layout_rules.tcl || status=1; \
 	$(if $(call latest,6_final.odb 5_route.odb 3_place.odb), \
-	  LAYOUT_DATABASE=$(call latest,6_final.odb 5_route.odb 3_place.odb) $(CHECK_OPENROAD) scripts/layout_rules.tcl)
+	  LAYOUT_DATABASE=$(call latest,6_final.odb 5_route.odb 3_place.odb) $(CHECK_OPENROAD) scripts/layout_rules.tcl || status=1;) \
+	exit $$status
 
 # Each check on its own failing case, which must fail for the reason given
 CASES = $(CURDIR)/tests/cases

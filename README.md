@@ -7,37 +7,45 @@ read tasks from four flash dies into a 48 KB line buffer (24 lines of 2 KB in 12
 interface at one word a cycle. It is built flat in IHP SG13G2 at 120 MHz with OpenROAD-flow-scripts
 and the project's own Tcl hooks.
 
-![Placed layout](runs/route-4-placement.png)
+![Routed layout, run route-9](runs/route-9.png)
 
-**Status: not signed off.** The design has been taken through the clock tree, global routing
-with no overflow, and a detailed route that reached no violations in 22 passes (run route-4).
-Antenna repair after that route stopped in legalization and nothing was written, so there is no
-routed database, GDS or whole `signoff run` yet. Run route-5 repeated the route pass for pass
-and kept its result, and its antenna repair (598 violations, 2,422 diodes) started a second full
-detailed route that the session's end stopped. While anything is pending or unrun, the design is
-not signed off. The RTL of the base
+**Status: not signed off.** The design is routed to GDS (run route-9): global route with no
+overflow, detailed route with no violations after 11 passes, fill and GDS, and a whole
+`signoff run signoff/dpe.toml` has judged it in `func` and `shift` at the slow, typical and fast
+corners (`runs/signoff.csv`). It misses setup at the slow corner, the slew and capacitance limits,
+the antenna rule and the clock skew at slow, each listed in `signoff/pending` or below with its
+figure and cause. While anything is pending, the design is not signed off. The RTL of the base
 revision is frozen at commit aa4ac26.
 
 ## Targets
 
+Figures from run route-9 (sign-off on its GDS and extracted parasitics, and the project's
+checks on its final database) unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | -0.05 ns after repair on global-route parasitics (TNS -0.05 ns) | route-4 |
-| Hold, fast corner | WNS >= 0 | -0.07 ns after the same repair | route-4 |
-| Firmware clock | 60 MHz | not reported apart from the core clock yet | |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-1.614 ns: missed** (414 of 12,277 endpoints; reset recovery -0.558 ns, output setup -0.550 ns); +1.561 ns at typical, +2.385 ns at fast | route-9 |
+| Hold, every corner | WNS >= 0 | +0.014 ns at fast, +0.044 ns at slow | route-9 |
+| Firmware clock | 60 MHz | +8.160 ns of setup at slow, hold +0.061 ns at fast | route-9 |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 | ci-2, bench workload run |
 | Hit sector streaming | at most 128 cycles | 128 | ci-2, bench workload run |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (LINES = 24); 31,969 counted by sign-off | synth-1, route-4 |
-| Utilization at start | 52% | 51.7% at floorplan, 52.9% placed | ci-3 |
-| Core-clock insertion delay | at most 3.0 ns | **3.112 ns at slow: missed** (placement parasitics) | route-4 |
-| Clock skew | within 0.7 ns | **0.814 ns at slow, 0.715 ns at typical: missed**; SRAM clock to its capture registers 0.042 ns (limit 0.2) | route-4 |
-| Global route overflow between SRAMs | none | none, and none anywhere | route-4 |
-| Static IR drop | within 3% per rail | not run (no routed database yet) | |
-| Detailed route | no violations | none after 22 passes of the router; antenna repair then failed | route-4 |
-| DRC, LVS, antennas | clean | not run; 598 antenna violations found before repair | route-4 |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (LINES = 24); 31,969 counted by sign-off | synth-1, route-9 |
+| Utilization at start | 52% | 51.7% at floorplan, 56.2% routed | route-9 |
+| Core-clock insertion delay | at most 3.0 ns | 2.792, 1.854 and 1.361 ns at slow, typical and fast (extracted) | route-9 |
+| Clock skew | within 0.7 ns | **0.827 ns at slow: missed**; 0.502 and 0.353 ns at typical and fast; SRAM clock to its capture registers 0.039 ns (limit 0.2) | route-9 |
+| Clock slew | Liberty limits | least margin 0.027 ns at fast, nothing over | route-9 |
+| Global route overflow between SRAMs | none | none, and none anywhere | route-9 |
+| Static IR drop | within 3% per rail | 0.17% and 0.19% (sign-off `ir`) | route-9 |
+| Detailed route | no violations | none after 11 passes | route-9 |
+| Slew, capacitance | Liberty limits | **1,522 pins over slew, 481 over capacitance at slow: missed** | route-9 |
+| DRC | clean | DRC_FIGURE | route-9 |
+| LVS | clean | clean (sign-off `lvs`) | route-9 |
+| Antennas | clean | **316 nets over (worst ratio 370.55 against 200): missed** | route-9 |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | ci-3, signoff coverage |
 | Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | ci-3, signoff mutants |
-| Logic equivalence to RTL | proved | passed on the global-route database | route-4 |
+| Logic equivalence to RTL | proved | passed on the final netlist (sign-off `equiv`) | route-9 |
+| Scan flush | every chain | nine chains flush on the final netlist | route-9 |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | route-9 |
 
 ## Layout of the repository
 
@@ -76,8 +84,8 @@ a single-threaded global route (run ci-3).
 
 | Target | What it does |
 |---|---|
-| `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database |
-| `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, reroute of the touched nets, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco`. Written, not yet run |
+| `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, antenna diodes and a full global route again |
+| `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, unchanged cells locked, reroute of the touched nets at 8 threads, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco` |
 | `make route-resume` | the end of the routing stage (antenna check, net names, the stage's checks) from the router's kept result `5_2_route_drt.odb`, where a stop ended the stage after detailed routing. Written, not yet run |
 | `make signoff` | everything up to GDS if missing, then `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views into `build/dpe/views`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
@@ -90,28 +98,23 @@ a single-threaded global route (run ci-3).
 
 The design is not signed off. What stands between it and sign-off:
 
-- No routed database, GDS or whole `signoff run signoff/dpe.toml` yet. Run route-4's detailed
-  route reached no violations after 22 passes (2 hours 4 minutes at 12 threads), and the flow's
-  antenna repair then stopped in legalization, since fill placed ahead of routing left no room
-  for its diodes; nothing was written. `flow/route_post.tcl` now keeps the routed database and
-  takes the fill out for the repair (commit 8bf4d37). In run route-5 that repair inserted 2,422
-  diodes and the reroute after it started over from the guides (67,397 violations after its first
-  pass); antenna repair on the global route, before detailed routing, is the next change. So IR
-  drop, power, DRC, LVS, antennas, extracted timing, the clock figures on extracted parasitics
-  and `runs/signoff.csv` have no figure yet, and `signoff/pending` lists only what has been
-  judged. `make signoff` and `make views` are written and wait for the GDS.
-- Half of the detailed route's time went on one 50 um square where the west vertical channel
-  meets the middle band at bank 6 (host read data, host write beats and write buses entering the
-  channel, with the host engines' cells up to its mouth). Keeping cells off the channel mouths is
-  the next floorplan change.
-- The clock tree misses its insertion delay (3.112 ns against 3.0 ns) and skew (0.814 ns
-  against 0.7 ns) at the slow corner on placement parasitics, since spreading the units over
-  their regions lengthened the leaves and the tree builder padded the register tree's root by
-  0.72 ns. A trial that takes padding out of late subtrees and delays SRAM capture branches as a
-  whole reached 0.667 ns of skew and 3.093 ns of insertion (run route-4); it is not committed.
-- Setup misses by 0.05 ns and hold by 0.07 ns after repair on global-route parasitics, and six
-  bank arbiter inputs on one broadcast net are at 3.61 ns of slew against 2.51 ns. The timing ECO
-  on the routed database (`make eco`, `flow/route_eco.tcl`) is written and has not run.
+- Setup at the slow corner misses by 1.614 ns on the signed-off parasitics, reset recovery by
+  0.558 ns and output setup by 0.550 ns, and 1,522 pins are over the slew limit and 481 over
+  the capacitance limit (run route-9). The repairs were made on global-route estimates (setup
+  -0.19 ns there), which the routed wires and the 3,259 antenna diodes' load did not keep: the
+  bank arbiters' broadcast inputs (one buffer feeding six arbiters across rows, through the
+  vertical channels) reach 4.381 ns of slew, and the reset fanout tree is built of buf_1 cells
+  driving up to 0.33 pF. The timing ECO on the routed database (`make eco`: repair on extracted
+  parasitics, reroute of the touched nets) was started on route-9 and had not finished when
+  this was written (run route-9).
+- 316 nets break the antenna rule. The diodes went in on the global route, and the full
+  global route that a converging detailed route needs then moved wires off the routes that the
+  diodes were sized for. An antenna ECO on the routed database, with every other cell locked,
+  is the next step; a repair with the flow's own command after detailed routing restarts the
+  router (run route-5).
+- Clock skew at the slow corner is 0.827 ns on extracted parasitics against 0.7 ns (0.502 and
+  0.353 ns at typical and fast). The tree is balanced on a global route (commit 6ad7d46), which
+  read 0.714 ns; the detailed routes' parasitics spread it further.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65 (its clock and 64
   capture registers).
@@ -121,4 +124,7 @@ The design is not signed off. What stands between it and sign-off:
   a skid buffer's spare flag that a long reset clears anyway.
 - The locked limits set `cells = 64000`, twice the statement of work's planned 32,000, so the size
   check is looser than the plan (listed in `signoff/pending` as `lock-cells`).
+- `make signoff` in the run that made `runs/signoff.csv` ran the project's checks with a recipe
+  that stopped `check-clock` after its clock-tree database missed skew, so the final database's
+  clock check ran apart from it, with the recipe now committed (run route-9).
 - The hit-under-fill revision (`dpe_huf`) is not started.
