@@ -67,8 +67,8 @@ finish: | $(DPE_RESULTS)/5_route.odb
 # Timing ECO on the routed database (flow/route_eco.tcl), in a flow variant of its own, so that
 # the base result stays as the detailed router left it: repair on extracted parasitics, then
 # incremental routing of the touched nets, fill and GDS.
-# The ECO's router runs at a count of its own, so that it can run beside a sign-off run.
-ECO_CORES = 8
+# The ECO's router runs at a count of its own.
+ECO_CORES = 12
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
 

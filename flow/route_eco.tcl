@@ -1,8 +1,8 @@
 # Timing ECO on the routed database
-# Setup and hold are repaired on parasitics extracted from the routed wires. Only the nets whose
-# pins changed, or whose cells were resized or moved, lose their wires and are routed again; the
-# rest of the layout stays as the detailed router left it. Reads DPE_ECO_INPUT (a routed database
-# in the results folder) and writes 5_route.odb and 5_route.sdc.
+# Setup and hold are repaired on parasitics extracted from the routed wires. Unchanged cells stay
+# where they are, the global route is renewed for the nets whose pins changed or whose cells were
+# resized or moved, and the detailed router routes the design again from the guides. Reads
+# DPE_ECO_INPUT (a routed database in the results folder) and writes 5_route.odb and 5_route.sdc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DPE_ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -93,15 +93,20 @@ dict for {name shape} [dict get $after inst] {
     }
   }
 }
+utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances, [dict size $touched] touched nets."
+
+# Every signal and clock wire is removed, and the router works from the guides, which the
+# incremental global route renews for the touched nets. Keeping the untouched nets' wires
+# stopped the router (DRT-1010, run route-9's ECO): it reads its own off-grid pin-access jogs at
+# the SRAM pin edges and the die edge back as non-orthogonal wires.
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances; wires removed from $rerouted of [dict size $touched] touched nets."
+utl::info FLW 981 "ECO: wires removed from $rerouted nets."
 
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]

@@ -191,3 +191,9 @@ placement group and a placement density of 0.48. It took 16 minutes beside a glo
 passed every step (28 of 30 and 16 of 20 mutants, coverage 99.8% of lines and 98.4% of branches,
 51.7% utilization at floorplan and 52.9% placed, all nine chains flushed). Its placement equals
 run route-4's.
+
+ci-4 is the CI sequence on a clean clone of commit d325f19, with the global route's antenna
+diodes and full reroute, the clock tree balanced on a global route and the checks recipes that
+run every check of a target. It took 13 minutes beside run route-9's sign-off and ECO and passed
+every step (the five sign-off groups of CI, the flow through placement, the early sign-off, the
+floorplan check and its failing case, the four-state reset, the scan flush and the layout rules).

@@ -53,3 +53,15 @@ and the checks recipe that runs every check of a target):
   least clock slew margin 0.061 ns at slow. Same in shift. On ``4_cts.odb`` (placement
   parasitics): insertion 2.882 ns, skew 0.765 ns at slow.
 - ``layout_rules``: 51.7% utilization at floorplan, 56.2% routed, nothing on TopMetal2. Pass.
+
+Timing ECO
+----------
+
+``make eco`` on the routed database (commit d325f19's ``route_eco.tcl``): on its own extraction
+the design read -1.02 ns of setup (TNS -62.64 ns) and -0.01 ns of hold. ``repair_design``
+inserted 752 buffers in 540 nets and resized 38 cells; ``repair_timing`` resized 110 cells and
+inserted 15 hold buffers; 910 cells were new, resized or moved, and the wires of 802 nets were
+removed. The detailed router then stopped with DRT-1010 (91 "unsupported non-orthogonal wire"
+errors) on wires that it had written itself: off-grid pin-access jogs at the SRAM pin edges
+(y = 567.13, 1,313.87 and 1,523.47 um) and at the die edge. So the untouched nets' wires cannot
+be kept, and ``route_eco.tcl`` now removes every wire and routes again from the guides.

@@ -77,8 +77,8 @@ project's sign-off: only its SIGNOFF PASS counts. `make model` also needs rumur 
 This runs `make ci`: the unit testbenches, `signoff run signoff/dpe.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement followed by
 `signoff run --early` on the placed database, the floorplan check and its failing case, the
-four-state reset check, the scan flush and the layout rules. It took 16 minutes on 15 cores beside
-a single-threaded global route (run ci-3).
+four-state reset check, the scan flush and the layout rules. It took 13 minutes on 15 cores beside
+a sign-off run and a routing ECO (run ci-4).
 
 ## Make targets
 
@@ -105,8 +105,9 @@ The design is not signed off. What stands between it and sign-off:
   bank arbiters' broadcast inputs (one buffer feeding six arbiters across rows, through the
   vertical channels) reach 4.381 ns of slew, and the reset fanout tree is built of buf_1 cells
   driving up to 0.33 pF. The timing ECO on the routed database (`make eco`: repair on extracted
-  parasitics, reroute of the touched nets) was started on route-9 and had not finished when
-  this was written (run route-9).
+  parasitics, unchanged cells locked) stopped in its reroute on route-9, since the detailed
+  router could not read back its own pin-access jogs at the SRAM pin edges (DRT-1010); it now
+  removes every wire and routes again from the guides (run route-9).
 - 316 nets break the antenna rule. The diodes went in on the global route, and the full
   global route that a converging detailed route needs then moved wires off the routes that the
   diodes were sized for. An antenna ECO on the routed database, with every other cell locked,
