@@ -163,7 +163,7 @@ until the layout is extracted.
      - route-8.rst
    * - route-9
      - aa4ac26
-     - route-8's diodes, full global route, detailed route, fill, GDS, whole sign-off
+     - route-8's diodes, full global route, detailed route, fill, GDS; sign-off without a drc verdict yet
      - -1.614 (sign-off, extracted)
      - -234.5
      - +0.014 (sign-off, fast)

@@ -1,11 +1,11 @@
-route-9: full global route after the diodes; first routed GDS and whole sign-off
-================================================================================
+route-9: full global route after the diodes; first routed GDS and its sign-off
+==============================================================================
 
 Run route-8's database after its antenna repair (diodes placed, route-4's placement, route-7's
 clock tree) taken through a full global route (``grt_reroute.tcl``: pin access and the stage's
 congestion rounds), detailed routing at 12 threads, fill, the final report and GDS, with the
-flow of commit 0407152. ``make signoff SIGNOFF_ARGS=--record`` then judged the GDS; its
-results are in ``runs/signoff.csv``. Layout: ``route-9.png``.
+flow of commit 0407152. ``make signoff SIGNOFF_ARGS=--record`` was then started on the GDS
+(see Sign-off). Layout: ``route-9.png``.
 
 Global route
 ------------
@@ -29,8 +29,16 @@ Final database: 53,689 cells of 856,335 um2 and the macros' 1,851,718 um2 over a
 Sign-off
 --------
 
-The statement of each check is in ``runs/signoff.csv``; the misses are listed in
-``signoff/pending``. On the signed-off parasitics at slow, setup misses by 1.614 ns in func (414
+``make signoff SIGNOFF_ARGS=--record`` started at 13:06 and had not ended when this was
+recorded: every check but ``drc`` had judged the layout, and two parts of the kit's DRC deck
+(wells and active, latch-up) were still running after two hours; the seven parts that ended
+wrote no violation to their report databases. So there is no verdict and no
+``runs/signoff.csv``. Passed: lock, design, size, structure, crossings, equiv, bench, placement,
+grid, parasitics, corners, coverage, gatesim, macros, constrained, exceptions, sdc, power,
+routing, mutants, rtl, ir (0.17% and 0.19% of drop) and lvs. Failed, each in
+``signoff/pending``: antenna, electrical, slack and clocks (clock slew 235.22 ps against 150 ps
+on two pins at typical). Worst path of each group at each mode and corner: ``route-9-paths.txt``.
+ On the signed-off parasitics at slow, setup misses by 1.614 ns in func (414
 of 12,277 endpoints, worst ``u_die_queue/space`` to a directory clock gate), reset recovery by
 0.558 ns (the reset fanout tree: buf_1 cells driving up to 0.33 pF at 2.09 ns of slew), and output
 setup by 0.550 ns; hold is met at every corner. 1,522 pins are over the slew limit and 481 over
@@ -65,3 +73,7 @@ removed. The detailed router then stopped with DRT-1010 (91 "unsupported non-ort
 errors) on wires that it had written itself: off-grid pin-access jogs at the SRAM pin edges
 (y = 567.13, 1,313.87 and 1,523.47 um) and at the die edge. So the untouched nets' wires cannot
 be kept, and ``route_eco.tcl`` now removes every wire and routes again from the guides.
+
+With every wire removed (commit 2b08b09) the ECO's detailed route ran from the guides; it stood
+at 6,742 violations after five passes and 5,914 after nine when this was recorded, so there is
+no ECO layout yet.

@@ -10,17 +10,20 @@ and the project's own Tcl hooks.
 ![Routed layout, run route-9](runs/route-9.png)
 
 **Status: not signed off.** The design is routed to GDS (run route-9): global route with no
-overflow, detailed route with no violations after 11 passes, fill and GDS, and a whole
-`signoff run signoff/dpe.toml` has judged it in `func` and `shift` at the slow, typical and fast
-corners (`runs/signoff.csv`). It misses setup at the slow corner, the slew and capacitance limits,
-the antenna rule and the clock skew at slow, each listed in `signoff/pending` or below with its
-figure and cause. While anything is pending, the design is not signed off. The RTL of the base
-revision is frozen at commit aa4ac26.
+overflow, detailed route with no violations after 11 passes, fill and GDS. A whole
+`signoff run signoff/dpe.toml --record` was started on that GDS and has judged every check but
+`drc` in `func` and `shift` at the slow, typical and fast corners; two parts of the kit's DRC
+deck (wells and active, latch-up) had run for two hours when this was written, so the run has no
+verdict and `runs/signoff.csv` is not recorded yet. It misses setup at the slow corner, the slew
+and capacitance limits, clock slew on two pins at typical, the antenna rule and the clock skew at
+slow, each listed in `signoff/pending` or below with its figure and cause. While anything is
+pending or unjudged, the design is not signed off. The RTL of the base revision is frozen at
+commit aa4ac26.
 
 ## Targets
 
-Figures from run route-9 (sign-off on its GDS and extracted parasitics, and the project's
-checks on its final database) unless the run column says otherwise.
+Figures from run route-9 (the sign-off checks that have judged its GDS with their own extraction,
+and the project's checks on its final database) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,12 +36,12 @@ checks on its final database) unless the run column says otherwise.
 | Utilization at start | 52% | 51.7% at floorplan, 56.2% routed | route-9 |
 | Core-clock insertion delay | at most 3.0 ns | 2.792, 1.854 and 1.361 ns at slow, typical and fast (extracted) | route-9 |
 | Clock skew | within 0.7 ns | **0.827 ns at slow: missed**; 0.502 and 0.353 ns at typical and fast; SRAM clock to its capture registers 0.039 ns (limit 0.2) | route-9 |
-| Clock slew | Liberty limits | least margin 0.027 ns at fast, nothing over | route-9 |
+| Clock slew | Liberty limits; sign-off's clock slew limit | project check: least margin 0.027 ns at fast against Liberty, nothing over; sign-off `clocks`: **235.22 ps against 150 ps on 2 of 5,570 pins at typical: missed** | route-9 |
 | Global route overflow between SRAMs | none | none, and none anywhere | route-9 |
 | Static IR drop | within 3% per rail | 0.17% and 0.19% (sign-off `ir`) | route-9 |
 | Detailed route | no violations | none after 11 passes | route-9 |
 | Slew, capacitance | Liberty limits | **1,522 pins over slew, 481 over capacitance at slow: missed** | route-9 |
-| DRC | clean | DRC_FIGURE | route-9 |
+| DRC | clean | **no verdict yet**: the kit deck's wells-and-active and latch-up parts were still running after two hours; the seven parts that ended (front end, back end, wells, and four of the extra parts) wrote no violation to their report databases | route-9 |
 | LVS | clean | clean (sign-off `lvs`) | route-9 |
 | Antennas | clean | **316 nets over (worst ratio 370.55 against 200): missed** | route-9 |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | ci-3, signoff coverage |
@@ -98,6 +101,10 @@ a sign-off run and a routing ECO (run ci-4).
 
 The design is not signed off. What stands between it and sign-off:
 
+- The whole sign-off run on route-9's GDS had no verdict when this was written: every check
+  but `drc` had judged it, and two parts of the kit's DRC deck had run for two hours. So
+  `runs/signoff.csv` is not recorded, and `make signoff` has not yet been seen to end on this
+  design.
 - Setup at the slow corner misses by 1.614 ns on the signed-off parasitics, reset recovery by
   0.558 ns and output setup by 0.550 ns, and 1,522 pins are over the slew limit and 481 over
   the capacitance limit (run route-9). The repairs were made on global-route estimates (setup
@@ -107,7 +114,8 @@ The design is not signed off. What stands between it and sign-off:
   driving up to 0.33 pF. The timing ECO on the routed database (`make eco`: repair on extracted
   parasitics, unchanged cells locked) stopped in its reroute on route-9, since the detailed
   router could not read back its own pin-access jogs at the SRAM pin edges (DRT-1010); it now
-  removes every wire and routes again from the guides (run route-9).
+  removes every wire and routes again from the guides, and that reroute stood at 5,914
+  violations after nine passes when this was written (run route-9).
 - 316 nets break the antenna rule. The diodes went in on the global route, and the full
   global route that a converging detailed route needs then moved wires off the routes that the
   diodes were sized for. An antenna ECO on the routed database, with every other cell locked,
@@ -125,7 +133,7 @@ The design is not signed off. What stands between it and sign-off:
   a skid buffer's spare flag that a long reset clears anyway.
 - The locked limits set `cells = 64000`, twice the statement of work's planned 32,000, so the size
   check is looser than the plan (listed in `signoff/pending` as `lock-cells`).
-- `make signoff` in the run that made `runs/signoff.csv` ran the project's checks with a recipe
-  that stopped `check-clock` after its clock-tree database missed skew, so the final database's
-  clock check ran apart from it, with the recipe now committed (run route-9).
+- `make signoff` started on route-9 ran the checks recipes of commit 0407152, which stopped
+  `check-clock` after the clock-tree database missed skew, so the final database's clock check
+  ran apart from it with the recipe now committed (run route-9).
 - The hit-under-fill revision (`dpe_huf`) is not started.
