@@ -81,6 +81,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DPE_FLOW)/route_pre.tcl
 
+# Global-route parasitics come from flow/rc.tcl, a fit of each layer's resistance and capacitance
+# to sign-off's extraction (scripts/rc_fit.py). With the platform's figures, nets over 0.1 pF
+# carried 1.5 times the estimated load at sign-off's slow corner, Metal5 2.3 times, and setup read
+# -0.19 ns at the global route against -1.61 ns at sign-off (run route-9); with the fit, the
+# sum over those nets is within 1%, and nine in ten nets within 12 to 18%. The repair on the
+# global route keeps that much margin on slew and capacitance.
+export DPE_GRT_SLEW_MARGIN = 15
+export DPE_GRT_CAP_MARGIN = 15
+
 # A global route that keeps some overflow is written all the same, so that detailed routing and
 # sign-off judge the whole layout. The overflow is read from the log (runs/).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

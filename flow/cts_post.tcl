@@ -342,6 +342,8 @@ detailed_placement
 
 # Global route for the clock arrivals, with the layers and wire rules of the routing stage
 source [file join $::env(DPE_FLOW) fastroute.tcl]
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {
     $net setNonDefaultRule NULL

@@ -35,7 +35,9 @@ GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_S
 # Antenna diodes go in on the global route, after the repairs (flow/grt_antenna.tcl).
 GRT_ANTENNA = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 # Then a full global route with the diodes in place (flow/grt_reroute.tcl), at the thread count
-# of run route-9.
+# of run route-9. On run route-10 the full route left 345 nets over the antenna rule; a second
+# round of diodes and a full route left 190. A last repair pass then mends the slew, load and
+# timing that the new routes and diodes moved (from -0.25 to -0.02 ns of setup).
 GRT_REROUTE = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/grt_reroute.tcl RUN_LOG_NAME_STEM=5_1_regrt
 
 grt: | $(DPE_RESULTS)/4_cts.odb
@@ -45,6 +47,9 @@ grt: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REPAIR)2
 	$(GRT_ANTENNA)
 	$(GRT_REROUTE)
+	$(GRT_ANTENNA)2
+	$(GRT_REROUTE)2
+	$(GRT_REPAIR)3
 
 # The detailed router's result depends on its thread count too.
 ROUTE_CORES = 12
@@ -118,6 +123,9 @@ $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REPAIR)2
 	$(GRT_ANTENNA)
 	$(GRT_REROUTE)
+	$(GRT_ANTENNA)2
+	$(GRT_REROUTE)2
+	$(GRT_REPAIR)3
 
 $(DPE_RESULTS)/5_route.odb: | $(DPE_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

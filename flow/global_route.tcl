@@ -10,6 +10,8 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 estimate_parasitics -global_routing
 report_tns
 report_wns

@@ -10,6 +10,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 source [file join $::env(DPE_FLOW) fastroute.tcl]
 
 repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(DPE_ANTENNA_MARGIN)

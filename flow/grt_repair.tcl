@@ -6,13 +6,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+repair_design -slew_margin $::env(DPE_GRT_SLEW_MARGIN) -cap_margin $::env(DPE_GRT_CAP_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
 global_connect
@@ -24,6 +26,7 @@ report_tns
 report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -11,6 +11,8 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 check_antennas -report_file $::env(REPORTS_DIR)/grt_reroute_antennas.log
 set_propagated_clock [all_clocks]
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 estimate_parasitics -global_routing
 report_tns
 report_wns

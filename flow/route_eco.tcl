@@ -7,6 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DPE_ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
+source [file join $::env(DPE_FLOW) rc.tcl]
 set block [ord::get_db_block]
 
 proc dpe_extract { name } {

@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Fit per-layer wire resistance and capacitance to a sign-off extraction, and write flow/rc.tcl.
+
+Usage: rc_fit.py ROUTED.def TYP.spef SLOW.spef FAST.spef RUN_NAME > flow/rc.tcl
+
+For every net with over 50 um of routed wire, the extracted wire capacitance (SPEF totals carry
+no pin capacitance) and the sum of its resistors are fitted by least squares to the net's routed
+length on Metal2 to Metal5 and, for resistance, its via count. Each corner's capacitance is the
+typical fit times the ratio of that corner's SPEF capacitance unit to the typical one. The flow
+uses the result for global-route parasitics, so that repair sees the loads that sign-off sees.
+The script fails on a file it cannot read or a fit with a non-positive value.
+"""
+import re
+import sys
+
+import numpy as np
+
+LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+VIAS = ["Via1", "Via2", "Via3", "Via4"]
+
+
+def read_spef(path):
+    names, cap, res = {}, {}, {}
+    unit, cur, mode = None, None, None
+    with open(path) as f:
+        for line in f:
+            if line.startswith("*C_UNIT"):
+                v = line.split()
+                scale = {"PF": 1.0, "FF": 1e-3}[v[2].upper()]
+                unit = float(v[1]) * scale
+            elif line.startswith("*NAME_MAP"):
+                mode = "map"
+            elif line.startswith("*D_NET"):
+                v = line.split()
+                cur = names.get(v[1], v[1])
+                cap[cur] = float(v[2]) * unit
+                res[cur] = 0.0
+                mode = None
+            elif line.startswith("*RES"):
+                mode = "res"
+            elif line.startswith("*CAP") or line.startswith("*CONN") or line.startswith("*END"):
+                mode = None
+            elif mode == "map" and line.startswith("*"):
+                fields = line.split(None, 1)
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1].strip()
+                else:
+                    mode = None
+            elif mode == "res":
+                v = line.split()
+                if len(v) >= 4:
+                    res[cur] += float(v[3])
+    if unit is None or not cap:
+        sys.exit(f"rc_fit: no C_UNIT or no nets in {path}")
+    return unit, cap, res
+
+
+def read_def(path):
+    units, lengths, vias = None, {}, {}
+    in_nets, net = False, None
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    with open(path) as f:
+        for line in f:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                text = line.strip()
+                if text.startswith("- "):
+                    net = text.split()[1].replace("\\", "")
+                    lengths[net], vias[net] = [0.0] * len(LAYERS), 0
+                    continue
+                m = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(.*)", text)
+                if not m or net is None:
+                    continue
+                layer, rest = m.group(1), m.group(2)
+                tail = rest.split(")")[-1].strip()
+                if tail and not tail.startswith(("RECT", "+", ";")):
+                    vias[net] += 1
+                if layer not in LAYERS:
+                    continue
+                px = py = None
+                for x, y in point.findall(rest):
+                    if px is None:
+                        px, py = float(x), float(y)
+                        continue
+                    nx = px if x == "*" else float(x)
+                    ny = py if y == "*" else float(y)
+                    lengths[net][LAYERS.index(layer)] += (abs(nx - px) + abs(ny - py)) / units
+                    px, py = nx, ny
+    if units is None or not lengths:
+        sys.exit(f"rc_fit: no units or no nets in {path}")
+    return lengths, vias
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    def_path, typ_path, slow_path, fast_path, run = sys.argv[1:]
+    lengths, vias = read_def(def_path)
+    typ_unit, cap, res = read_spef(typ_path)
+    slow_unit = read_spef(slow_path)[0]
+    fast_unit = read_spef(fast_path)[0]
+    rows, caps, ress = [], [], []
+    for net, length in lengths.items():
+        if net in cap and sum(length) > 50:
+            rows.append(length + [vias[net]])
+            caps.append(cap[net])
+            ress.append(res[net])
+    if len(rows) < 1000:
+        sys.exit(f"rc_fit: only {len(rows)} routed nets match the extraction")
+    a = np.array(rows)
+    c = np.linalg.lstsq(a[:, :4], np.array(caps), rcond=None)[0]
+    r = np.linalg.lstsq(a, np.array(ress), rcond=None)[0]
+    if (c <= 0).any() or (r <= 0).any():
+        sys.exit(f"rc_fit: non-positive fit: C {c} R {r}")
+    scales = {"slow": slow_unit / typ_unit, "fast": fast_unit / typ_unit}
+    print("# Global-route layer parasitics, fitted to a sign-off extraction.")
+    print(f"# Generated by scripts/rc_fit.py from run {run}: {len(rows)} nets over 50 um of routed")
+    print("# wire; capacitance in pF/um and resistance in kohm/um (vias in kohm). Do not edit by hand.")
+    for corner, scale in scales.items():
+        print(f"# {corner}: capacitance x {scale:.3f} of typical, as in the extraction's C_UNIT")
+        for i, layer in enumerate(LAYERS):
+            print(f"set_layer_rc -corner {corner} -layer {layer} -resistance {r[i] / 1000:.4e} "
+                  f"-capacitance {c[i] * scale:.4e}")
+        for via in VIAS:
+            print(f"set_layer_rc -corner {corner} -via {via} -resistance {r[4] / 1000:.4e}")
+
+
+if __name__ == "__main__":
+    main()

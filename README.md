@@ -87,7 +87,7 @@ a sign-off run and a routing ECO (run ci-4).
 
 | Target | What it does |
 |---|---|
-| `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, antenna diodes and a full global route again |
+| `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass |
 | `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, unchanged cells locked, reroute of the touched nets at 8 threads, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco` |
 | `make route-resume` | the end of the routing stage (antenna check, net names, the stage's checks) from the router's kept result `5_2_route_drt.odb`, where a stop ended the stage after detailed routing. Written, not yet run |
 | `make signoff` | everything up to GDS if missing, then `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
