@@ -32,12 +32,13 @@ cts: | $(DPE_RESULTS)/3_place.odb
 # Repair on global-route parasitics takes two passes, since the first one's rerouted nets detour
 # again (run signoff-1).
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+GRT_REPAIR_TIMING = $(ORFS) DPE_GRT_REPAIR_DESIGN=0 run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 # Antenna diodes go in on the global route, after the repairs (flow/grt_antenna.tcl).
 GRT_ANTENNA = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 # Then a full global route with the diodes in place (flow/grt_reroute.tcl), at the thread count
 # of run route-9. On run route-10 the full route left 345 nets over the antenna rule; a second
-# round of diodes and a full route left 190. A last repair pass then mends the slew, load and
-# timing that the new routes and diodes moved (from -0.25 to -0.02 ns of setup).
+# round of diodes and a full route left 190. A last pass then repairs the timing that the new
+# routes and diodes moved, without repair_design (flow/grt_repair.tcl).
 GRT_REROUTE = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/grt_reroute.tcl RUN_LOG_NAME_STEM=5_1_regrt
 
 grt: | $(DPE_RESULTS)/4_cts.odb
@@ -49,7 +50,7 @@ grt: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REROUTE)
 	$(GRT_ANTENNA)2
 	$(GRT_REROUTE)2
-	$(GRT_REPAIR)3
+	$(GRT_REPAIR_TIMING)3
 
 # The detailed router's result depends on its thread count too.
 ROUTE_CORES = 12
@@ -125,7 +126,7 @@ $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_REROUTE)
 	$(GRT_ANTENNA)2
 	$(GRT_REROUTE)2
-	$(GRT_REPAIR)3
+	$(GRT_REPAIR_TIMING)3
 
 $(DPE_RESULTS)/5_route.odb: | $(DPE_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

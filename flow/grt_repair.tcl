@@ -14,7 +14,14 @@ report_worst_slack -min
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(DPE_GRT_SLEW_MARGIN) -cap_margin $::env(DPE_GRT_CAP_MARGIN) -verbose
+# The last pass (DPE_GRT_REPAIR_DESIGN = 0) repairs timing only: after the antenna rounds,
+# repair_design counts each diode as a load and split 314 nets over the fanout limit, which
+# sign-off does not count diodes against, with 1,145 buffers. On that database the detailed
+# router stood at 11,343 violations after six passes, most of them in the vertical channels
+# (run route-10a, stopped).
+if { ![info exists ::env(DPE_GRT_REPAIR_DESIGN)] || $::env(DPE_GRT_REPAIR_DESIGN) } {
+  repair_design -slew_margin $::env(DPE_GRT_SLEW_MARGIN) -cap_margin $::env(DPE_GRT_CAP_MARGIN) -verbose
+}
 repair_timing_helper
 detailed_placement
 global_connect

@@ -97,13 +97,33 @@ dict for {name shape} [dict get $after inst] {
 }
 utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances, [dict size $touched] touched nets."
 
-# Every signal and clock wire is removed, and the router works from the guides, which the
-# incremental global route renews for the touched nets. Keeping the untouched nets' wires
-# stopped the router (DRT-1010, run route-9's ECO): it reads its own off-grid pin-access jogs at
-# the SRAM pin edges and the die edge back as non-orthogonal wires.
+# The touched nets' wires are removed, and so are those of every net on an SRAM pin or a port:
+# the detailed router reads its own off-grid pin-access jogs there back as non-orthogonal wires
+# and stops (DRT-1010, run route-9's ECO: all 91 such errors, on 90 nets, were on those nets). The
+# router routes them again from the guides, which the incremental global route renews for the
+# touched nets. DPE_ECO_REROUTE = all removes every wire instead (commit 2b08b09's ECO).
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  if { [llength [$net getBTerms]] } {
+    dict set touched [$net getName] 1
+    continue
+  }
+  foreach term [$net getITerms] {
+    if { [[[$term getInst] getMaster] isBlock] } {
+      dict set touched [$net getName] 1
+      break
+    }
+  }
+}
+set reroute_all [expr {[info exists ::env(DPE_ECO_REROUTE)] && $::env(DPE_ECO_REROUTE) eq "all"}]
 set rerouted 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  if { $reroute_all || [dict exists $touched [$net getName]] } {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
