@@ -124,7 +124,7 @@ against the same rules as the first floorplan.
        overflow on any layer in its final global route (the one that
        detailed routing took), so none in the channels between the SRAMs,
        and its detailed route reached no violations after 11 passes. Closed
-       by run route-9.
+       by run route-9. Run route-10's final global route has none either.
    * - DR-9
      - Each SRAM clock was planned on the same leaf as its 64 capture
        registers. The kit's fanout limit of 8 makes that impossible, and the
@@ -139,8 +139,9 @@ against the same rules as the first floorplan.
        route-2), and 0.042, 0.034 and 0.035 ns on run route-4's clock tree.
        On run route-9's routed design with its extracted parasitics: 0.039,
        0.027 and 0.021 ns at slow, typical and fast, in both modes. Closed
-       by run route-9. The SRAM read paths stand in sign-off's ``slack``
-       check, whose slow-corner setup misses are listed as pending.
+       by run route-9. Run route-10: 0.072, 0.057 and 0.046 ns. The SRAM
+       read paths stand in sign-off's ``slack`` check, whose misses are
+       listed as pending.
    * - DR-10
      - Promises for the ready map could pin every entry. With 24 lines and 25
        queued read tasks of two lines each, the queued tasks' promises pin all

@@ -7,7 +7,7 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route route-resume finish eco congestion check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place cts grt route route-resume finish eco rc-fit congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -87,6 +87,16 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# flow/rc.tcl from the final DEF and the extraction of the last make signoff; RC_RUN names the
+# run in its header. Its inputs change the flow from the clock tree on.
+RC_SPEF = $(CURDIR)/build/signoff/dpe/parasitics
+RC_OUT ?= $(CURDIR)/flow/rc.tcl
+rc-fit: | $(DPE_RESULTS)/6_final.def
+	test -n "$(RC_RUN)"
+	python3 scripts/rc_fit.py $(DPE_RESULTS)/6_final.def $(RC_SPEF)/typ_1p20V_25C.spef \
+	  $(RC_SPEF)/slow_1p08V_125C.spef $(RC_SPEF)/fast_1p32V_m40C.spef $(RC_RUN) > $(RC_OUT).tmp
+	mv $(RC_OUT).tmp $(RC_OUT)
 
 congestion: | $(DPE_RESULTS)/3_place.odb
 	DPE_ODB=$(DPE_RESULTS)/3_place.odb DPE_OUT=$(DPE_REPORTS)/congestion QT_QPA_PLATFORM=offscreen \

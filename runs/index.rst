@@ -171,6 +171,26 @@ until the layout is extracted.
      - 0 router violations after 11 passes; 316 antenna nets
      - 0.856
      - route-9.rst
+   * - route-10a
+     - aa4ac26
+     - fitted global-route parasitics, two antenna rounds, last repair with repair_design; detailed route stopped
+     - -0.02 (fitted global-route parasitics)
+     - -0.04
+     - +0.05
+     - 0 (global route, all layers)
+     - 11,343 during the seventh pass; stopped
+     - not measured
+     - route-10.rst
+   * - route-10
+     - aa4ac26
+     - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
+     - -0.200 (sign-off, extracted)
+     - -0.727
+     - -0.052 (sign-off, fast, shift)
+     - 0 (global route, all layers)
+     - 0 router violations after 12 passes; 192 antenna nets; drc clean (main rules)
+     - 0.907
+     - route-10.rst
 
 ci-1 is the CI sequence on a clean clone of commit 44e5621, after the command buffer's spare
 register was removed. It took 12 minutes on 15 cores and passed every step: unit benches,

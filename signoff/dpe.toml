@@ -13,8 +13,8 @@ odb = "build/dpe/results/ihp-sg13g2/dpe/$variant/6_final.odb"
 gds = "build/dpe/results/ihp-sg13g2/dpe/$variant/6_final.gds"
 
 # The kit's extra DRC rules are left out, as sign-off's release bars leave them out for a design
-# of over 10,000 cells. On this core two of their parts (wells and active, latch-up) had not ended
-# after 2 h 40 min on run route-9's GDS; the main rules run in full.
+# of over 10,000 cells. On run route-9's GDS their wells-and-active part took 3 h 6 min (no
+# marker) and the latch-up part had not ended after 3 h 52 min; the main rules run in full.
 [decks]
 extra_rules = false
 

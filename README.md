@@ -7,48 +7,49 @@ read tasks from four flash dies into a 48 KB line buffer (24 lines of 2 KB in 12
 interface at one word a cycle. It is built flat in IHP SG13G2 at 120 MHz with OpenROAD-flow-scripts
 and the project's own Tcl hooks.
 
-![Routed layout, run route-9](runs/route-9.png)
+![Routed layout, run route-10](runs/route-10.png)
 
-**Status: not signed off.** The design is routed to GDS (run route-9): global route with no
-overflow, detailed route with no violations after 11 passes, fill and GDS. A whole
-`signoff run signoff/dpe.toml --record` was started on that GDS and has judged every check but
-`drc` in `func` and `shift` at the slow, typical and fast corners; two parts of the kit's DRC
-deck (wells and active, latch-up) had run for two hours when this was written, so the run has no
-verdict and `runs/signoff.csv` is not recorded yet. It misses setup at the slow corner, the slew
-and capacitance limits, clock slew on two pins at typical, the antenna rule and the clock skew at
-slow, each listed in `signoff/pending` or below with its figure and cause. While anything is
-pending or unjudged, the design is not signed off. The RTL of the base revision is frozen at
-commit aa4ac26.
+**Status: not signed off.** A whole `make signoff SIGNOFF_ARGS=--record` on the GDS of run
+route-10 ended with **SIGNOFF OPEN**: 25 checks pass (drc, lvs, equiv, ir, power, routing,
+gatesim, coverage, mutants and the rest) and four are open, each in `signoff/pending` with its
+figure and cause: `slack` (setup -0.200 ns at slow on 6 endpoints, hold -0.052 ns at fast),
+`electrical` (42 pins over slew and 28 over capacitance at slow), `antenna` (192 nets) and
+`clocks` (slew on 2 of 5,570 clock pins at typical). `runs/signoff.csv` is that run's record.
+The `drc` check runs the kit's main rules only: `decks.extra_rules = false` in
+`signoff/dpe.toml` leaves the extra rules out, as sign-off's release does for a design of over
+10,000 cells, since two of their parts had not ended after over two and a half hours on this
+core (see Open items); the kit's density rules were not checked. While anything is open, the
+design is not signed off. The RTL of the base revision is frozen at commit aa4ac26.
 
 ## Targets
 
-Figures from run route-9 (the sign-off checks that have judged its GDS with their own extraction,
+Figures from run route-10 (the sign-off checks that judged its GDS with their own extraction,
 and the project's checks on its final database) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-1.614 ns: missed** (414 of 12,277 endpoints; reset recovery -0.558 ns, output setup -0.550 ns); +1.561 ns at typical, +2.385 ns at fast | route-9 |
-| Hold, every corner | WNS >= 0 | +0.014 ns at fast, +0.044 ns at slow | route-9 |
-| Firmware clock | 60 MHz | +8.160 ns of setup at slow, hold +0.061 ns at fast | route-9 |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.200 ns: missed** (6 of 12,277 endpoints, 0.727 ns in all; route-9: -1.614 ns); recovery and output paths met; +1.618 ns at typical, +2.409 ns at fast | route-10 |
+| Hold, every corner | WNS >= 0 | **-0.037 ns at fast in func (1 endpoint) and -0.052 ns at fast in shift (40 endpoints, the host command port into `cmd_task`): missed**; +0.229 ns at slow, +0.022 ns at typical | route-10 |
+| Firmware clock | 60 MHz | +8.163 ns of setup at slow, hold +0.062 ns at fast | route-10 |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 | ci-2, bench workload run |
 | Hit sector streaming | at most 128 cycles | 128 | ci-2, bench workload run |
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (LINES = 24); 31,969 counted by sign-off | synth-1, route-9 |
-| Utilization at start | 52% | 51.7% at floorplan, 56.2% routed | route-9 |
-| Core-clock insertion delay | at most 3.0 ns | 2.792, 1.854 and 1.361 ns at slow, typical and fast (extracted) | route-9 |
-| Clock skew | within 0.7 ns | **0.827 ns at slow: missed**; 0.502 and 0.353 ns at typical and fast; SRAM clock to its capture registers 0.039 ns (limit 0.2) | route-9 |
-| Clock slew | Liberty limits; sign-off's clock slew limit | project check: least margin 0.027 ns at fast against Liberty, nothing over; sign-off `clocks`: **235.22 ps against 150 ps on 2 of 5,570 pins at typical: missed** | route-9 |
-| Global route overflow between SRAMs | none | none, and none anywhere | route-9 |
-| Static IR drop | within 3% per rail | 0.17% and 0.19% (sign-off `ir`) | route-9 |
-| Detailed route | no violations | none after 11 passes | route-9 |
-| Slew, capacitance | Liberty limits | **1,522 pins over slew, 481 over capacitance at slow: missed** | route-9 |
-| DRC | clean | **no verdict yet**: the kit deck's wells-and-active and latch-up parts were still running after two hours; the seven parts that ended (front end, back end, wells, and four of the extra parts) wrote no violation to their report databases | route-9 |
-| LVS | clean | clean (sign-off `lvs`) | route-9 |
-| Antennas | clean | **316 nets over (worst ratio 370.55 against 200): missed** | route-9 |
+| Utilization at start | 52% | 51.7% at floorplan, 57.2% routed | route-10 |
+| Core-clock insertion delay | at most 3.0 ns | 2.845, 2.014 and 1.536 ns at slow, typical and fast (final database, flow extraction) | route-10 |
+| Clock skew | within 0.7 ns | 0.643, 0.534 and 0.473 ns at slow, typical and fast (final database, flow extraction); 0.759 ns at slow on the clock-tree database's placement estimate, which `check-clock` also judges and fails; SRAM clock to its capture registers 0.072 ns (limit 0.2) | route-10 |
+| Clock slew | Liberty limits; sign-off's clock slew limit | project check: least margin 0.028 ns at fast against Liberty, nothing over; sign-off `clocks`: **200 ps against 150 ps on 2 of 5,570 pins at typical: missed** | route-10 |
+| Global route overflow between SRAMs | none | none, and none anywhere | route-10 |
+| Static IR drop | within 3% per rail | 0.16% (sign-off `ir`) | route-10 |
+| Detailed route | no violations | none after 12 passes | route-10 |
+| Slew, capacitance | Liberty limits | **42 pins over slew and 28 over capacitance at slow, 3 and 11 at typical, 7 over capacitance at fast: missed** (route-9: 1,522 and 481 at slow) | route-10 |
+| DRC | clean | clean on the kit's main rules (sign-off `drc`); extra rules not run by sign-off (see Open items); density not checked | route-10 |
+| LVS | clean | clean (sign-off `lvs`) | route-10 |
+| Antennas | clean | **192 nets over (worst ratio 1,567.11 against 200): missed** (route-9: 316) | route-10 |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | ci-3, signoff coverage |
 | Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | ci-3, signoff mutants |
-| Logic equivalence to RTL | proved | passed on the final netlist (sign-off `equiv`) | route-9 |
-| Scan flush | every chain | nine chains flush on the final netlist | route-9 |
-| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | route-9 |
+| Logic equivalence to RTL | proved | passed on the final netlist (sign-off `equiv`) | route-10 |
+| Scan flush | every chain | nine chains flush on the final netlist in 1,388 shifts | route-10 |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | route-10 |
 
 ## Layout of the repository
 
@@ -60,7 +61,7 @@ and the project's checks on its final database) unless the run column says other
 | `model/` | Murphi models of the line protocol (`make model`) |
 | `constraints/` | SDC by mode: `dpe_func.sdc`, `dpe_shift.sdc`, and the flow's |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: synthesis with clock gates, floorplan, pins, grid, scan, spares, placement, clock tree, routing, views |
-| `scripts/` | the project's own checks and the CI sequence |
+| `scripts/` | the project's own checks, the CI sequence, the worst-path summary and `rc_fit.py`, which fits the routing layers' resistance and capacitance to a sign-off extraction and writes `flow/rc.tcl` (generated, from run route-9) |
 | `signoff/` | sign-off configuration, the locked limits, the feed points and the pending list |
 | `doc/` | specification, interface, protocol models, verification plan, design review, integration notes |
 | `runs/` | run records, the runs table, layout pictures and `signoff.csv` |
@@ -71,7 +72,7 @@ The project needs the tools of this machine kind as installed: Verilator 5, Yosy
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Icarus Verilog, KLayout with its Python module,
 the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), and the sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts. `make model` also needs rumur (Debian package
-`rumur`), which is not used in CI.
+`rumur`), which is not used in CI. `scripts/rc_fit.py` needs Python 3 with numpy.
 
 ## Test command
 
@@ -88,12 +89,13 @@ a sign-off run and a routing ECO (run ci-4).
 | Target | What it does |
 |---|---|
 | `make synth floorplan place cts grt route finish` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass |
-| `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, unchanged cells locked, reroute of the touched nets at 8 threads, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco` |
+| `make eco` | timing ECO on the routed database in the flow variant `eco` (repair on extracted parasitics, unchanged cells locked, reroute at 12 threads of the touched nets and of the nets on SRAM pins and ports, fill, GDS); judged by `signoff run signoff/dpe.toml -D variant=eco`. Not yet seen to end (see Open items) |
 | `make route-resume` | the end of the routing stage (antenna check, net names, the stage's checks) from the router's kept result `5_2_route_drt.odb`, where a stop ended the stage after detailed routing. Written, not yet run |
 | `make signoff` | everything up to GDS if missing, then `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views into `build/dpe/views`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make checks` | scan flush, four-state reset, clock insertion delay, skew and slew, utilization and top-metal rules on the latest database |
 | `make check-cases` | each project check on its bad input, where it must fail |
+| `make rc-fit RC_RUN=NAME` | `flow/rc.tcl` again from the final DEF and the last sign-off run's extraction (`scripts/rc_fit.py`); run on route-10 into a scratch file, it gave each layer's figures within 2% of route-9's |
 | `make congestion` | global route trial and pictures of the placed design |
 | `make model` | the Murphi protocol models |
 
@@ -101,29 +103,46 @@ a sign-off run and a routing ECO (run ci-4).
 
 The design is not signed off. What stands between it and sign-off:
 
-- The whole sign-off run on route-9's GDS had no verdict when this was written: every check
-  but `drc` had judged it, and two parts of the kit's DRC deck had run for two hours. So
-  `runs/signoff.csv` is not recorded, and `make signoff` has not yet been seen to end on this
-  design.
-- Setup at the slow corner misses by 1.614 ns on the signed-off parasitics, reset recovery by
-  0.558 ns and output setup by 0.550 ns, and 1,522 pins are over the slew limit and 481 over
-  the capacitance limit (run route-9). The repairs were made on global-route estimates (setup
-  -0.19 ns there), which the routed wires and the 3,259 antenna diodes' load did not keep: the
-  bank arbiters' broadcast inputs (one buffer feeding six arbiters across rows, through the
-  vertical channels) reach 4.381 ns of slew, and the reset fanout tree is built of buf_1 cells
-  driving up to 0.33 pF. The timing ECO on the routed database (`make eco`: repair on extracted
-  parasitics, unchanged cells locked) stopped in its reroute on route-9, since the detailed
-  router could not read back its own pin-access jogs at the SRAM pin edges (DRT-1010); it now
-  removes every wire and routes again from the guides, and that reroute stood at 5,914
-  violations after nine passes when this was written (run route-9).
-- 316 nets break the antenna rule. The diodes went in on the global route, and the full
-  global route that a converging detailed route needs then moved wires off the routes that the
-  diodes were sized for. An antenna ECO on the routed database, with every other cell locked,
-  is the next step; a repair with the flow's own command after detailed routing restarts the
-  router (run route-5).
-- Clock skew at the slow corner is 0.827 ns on extracted parasitics against 0.7 ns (0.502 and
-  0.353 ns at typical and fast). The tree is balanced on a global route (commit 6ad7d46), which
-  read 0.714 ns; the detailed routes' parasitics spread it further.
+- Setup at the slow corner misses by 0.200 ns on 6 endpoints (u_host_write/fsm[2] to
+  u_directory/res_write), and hold at the fast corner by 0.037 ns in func (cmd_valid into the
+  scan input of cmd_task[3]) and 0.052 ns in shift (40 endpoints, the host command port into
+  cmd_task), on sign-off's extraction (run route-10). The repairs end on global-route parasitics
+  fitted to that extraction (`flow/rc.tcl`, from `scripts/rc_fit.py`), which read -0.01 ns of
+  setup and +0.05 ns of hold there. The timing ECO on the routed database (`make eco`) has not
+  produced a layout: on route-9 its reroute from the guides stood at 5,914 violations after nine
+  passes; on route-10, with sign-off's parasitics read in, `repair_timing` stopped with
+  RSZ-0074 on the incrementally started global route, with EST-0104, or crashed, in three trials
+  (run route-10). The committed `flow/route_eco.tcl` keeps the untouched nets' wires and
+  removes those on SRAM pins and ports, where every DRT-1010 of route-9's ECO lay; it has not
+  been run.
+- 42 pins are over the slew limit and 28 over the capacitance limit at slow (3 and 11 at typical,
+  7 over capacitance at fast): the bank arbiters' broadcast inputs and the bank read-data
+  registers that drive the read-return selects across rows (run route-10; route-9: 1,522 and
+  481). The last repair pass after the antenna rounds repairs timing only, since repair_design
+  counts each antenna diode as a load: on run route-10a its 1,145 fanout buffers left the
+  detailed router at 11,343 violations after six passes, most in the vertical channels.
+- 192 nets break the antenna rule (worst ratio 1,567.11 against 200; route-9: 316). The diodes go
+  in on the global route in two rounds, each followed by the full global route that a
+  converging detailed route needs, and each full route moves wires off the routes that the
+  diodes were sized for (345 nets over after the first round, 190 after the second). An antenna
+  ECO with every other cell locked is the next step; a repair with the flow's own command after
+  detailed routing restarts the router (run route-5).
+- Sign-off's `clocks` finds 200 ps of slew at typical on 2 of 5,570 clock pins
+  (u_die_queue/u_die_req_skid/spare_valid and its neighbour), against 150 ps. That register
+  hangs on a branch net of the tree, not on a leaf: `clkbuf_6_32__f_clk_regs` at (1471, 406) um
+  drives four leaf buffers and the register at (1377, 96) um, over 0.30 pF of wire across the
+  bank row. The project's `check-clock` passes on the final database
+  (skew 0.643 ns at slow) but fails on the clock-tree database, where the placement estimate
+  reads 0.759 ns of skew at slow; `make signoff` therefore ends in error.
+- `drc` runs the kit's main rules only (`decks.extra_rules = false`). On route-9's GDS, run apart
+  with the extra rules, their wells-and-active part ended after 3 hours 6 minutes with no
+  violation, the other four short parts wrote none, and the latch-up part had not ended after
+  3 hours 52 minutes when this was written. The kit's density rules were not checked (the
+  `decks.density` key is not set), and no metal fill is drawn.
+- The vertical channels between bank columns set the detailed router's time: most of its
+  violations lie along the SRAM edges there (1,003 of 1,166 on route-9 and 1,136 of 1,385 on
+  route-10 after the fourth pass, 10,998 of the 12,193 listed on route-10a after the fifth),
+  and every cell that repair adds in a channel costs passes.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65 (its clock and 64
   capture registers).
@@ -133,7 +152,4 @@ The design is not signed off. What stands between it and sign-off:
   a skid buffer's spare flag that a long reset clears anyway.
 - The locked limits set `cells = 64000`, twice the statement of work's planned 32,000, so the size
   check is looser than the plan (listed in `signoff/pending` as `lock-cells`).
-- `make signoff` started on route-9 ran the checks recipes of commit 0407152, which stopped
-  `check-clock` after the clock-tree database missed skew, so the final database's clock check
-  ran apart from it with the recipe now committed (run route-9).
 - The hit-under-fill revision (`dpe_huf`) is not started.
