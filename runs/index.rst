@@ -217,3 +217,11 @@ diodes and full reroute, the clock tree balanced on a global route and the check
 run every check of a target. It took 13 minutes beside run route-9's sign-off and ECO and passed
 every step (the five sign-off groups of CI, the flow through placement, the early sign-off, the
 floorplan check and its failing case, the four-state reset, the scan flush and the layout rules).
+
+ci-5 is the CI sequence on a clean clone of commit 738ff20, with the fitted global-route
+parasitics, the second antenna round, the timing-only last repair and the sign-off
+configuration without the kit's extra DRC rules. It took 11 minutes beside a timing ECO trial
+and passed every step (unit benches, the five sign-off groups of CI with 28 of 30 and 16 of 20
+mutants caught, the flow through placement, the early sign-off, the floorplan check and its
+failing case, the four-state reset, the scan flush and the layout rules: 51.7% at floorplan,
+52.9% placed).

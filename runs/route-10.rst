@@ -169,14 +169,22 @@ The project's checks in the same ``make signoff``:
 Timing ECO trials
 -----------------
 
-Three trials of ``make eco`` on route-10, with sign-off's slow and fast parasitics read in
-place of the flow's extraction and ``repair_timing`` only, did not get past the repair: with
-the global route started incrementally on the routed database it stopped with RSZ-0074 ("found
-route to 1 pins, expected 3") on an unchanged net, even with buffering left out of the move
-sequence; without that global route it crashed; with placement estimates under the parasitics
-it stopped with EST-0104. Before the repair it read -0.20 ns of setup (TNS -0.73 ns) and
--0.04 ns of hold, as sign-off did. The trials' edits were not kept.
+Eight trials of ``make eco`` on route-10, none of which reached a layout; each edit was undone
+afterwards, so the committed ``route_eco.tcl`` is commit 9898cc1's:
 
+- With sign-off's slow and fast parasitics read per corner (``read_spef -corner``) and
+  ``repair_timing`` only, the repair read -0.20 ns of setup (TNS -0.73 ns) and -0.04 ns of hold,
+  as sign-off did, and then stopped: with RSZ-0074 ("found route to 1 pins, expected 3", on an
+  unchanged net) with the global route started incrementally on the routed database, also with
+  the routing stage's layers set and with buffering left out of the move sequence; with a crash
+  without that global route; with EST-0104 ("inconsistent parasitics state") over placement or
+  global-route estimates.
+- With the flow's own extraction (typical capacitance at every corner) the repair went through:
+  no setup miss on those parasitics, 71 hold endpoints mended with 48 buffers, 96 nets touched.
+  With the wires of the touched nets and of every net on an SRAM pin or a port removed (5,040
+  nets), the detailed router stopped with DRT-1010 on SRAM clock nets (``capture_leaf_*``),
+  which the committed script leaves out as clock nets. With those removed too (5,055 nets), the
+  router's first pass climbed past 900,000 violations at 80% and the trial was stopped.
 While routing, run route-9's GDS went through sign-off's drc with the kit's extra rules (run
 apart, ``--only drc``): the main rules and four extra parts wrote no marker, the wells-and-active
 part ended after 3 hours 6 minutes with none, and the latch-up part had not ended after 3 hours

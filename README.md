@@ -81,8 +81,8 @@ project's sign-off: only its SIGNOFF PASS counts. `make model` also needs rumur 
 This runs `make ci`: the unit testbenches, `signoff run signoff/dpe.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement followed by
 `signoff run --early` on the placed database, the floorplan check and its failing case, the
-four-state reset check, the scan flush and the layout rules. It took 13 minutes on 15 cores beside
-a sign-off run and a routing ECO (run ci-4).
+four-state reset check, the scan flush and the layout rules. It took 11 minutes on 15 cores beside
+a timing ECO trial (run ci-5).
 
 ## Make targets
 
@@ -109,12 +109,13 @@ The design is not signed off. What stands between it and sign-off:
   cmd_task), on sign-off's extraction (run route-10). The repairs end on global-route parasitics
   fitted to that extraction (`flow/rc.tcl`, from `scripts/rc_fit.py`), which read -0.01 ns of
   setup and +0.05 ns of hold there. The timing ECO on the routed database (`make eco`) has not
-  produced a layout: on route-9 its reroute from the guides stood at 5,914 violations after nine
-  passes; on route-10, with sign-off's parasitics read in, `repair_timing` stopped with
-  RSZ-0074 on the incrementally started global route, with EST-0104, or crashed, in three trials
-  (run route-10). The committed `flow/route_eco.tcl` keeps the untouched nets' wires and
-  removes those on SRAM pins and ports, where every DRT-1010 of route-9's ECO lay; it has not
-  been run.
+  produced a layout. On route-9 its reroute from the guides stood at 5,914 violations after nine
+  passes. On route-10, eight trials: with sign-off's per-corner parasitics read in,
+  `repair_timing` stopped with RSZ-0074 or EST-0104, or crashed; with the flow's own extraction
+  it mended 71 hold endpoints with 48 buffers, but keeping the untouched nets' wires, the
+  detailed router's first pass climbed past 900,000 violations (run route-10). The committed
+  `flow/route_eco.tcl` (keep the untouched wires, remove those on SRAM pins and ports) is
+  therefore not a working ECO yet.
 - 42 pins are over the slew limit and 28 over the capacitance limit at slow (3 and 11 at typical,
   7 over capacitance at fast): the bank arbiters' broadcast inputs and the bank read-data
   registers that drive the read-return selects across rows (run route-10; route-9: 1,522 and
