@@ -106,7 +106,7 @@ The design is not signed off. What stands between it and sign-off:
 - Setup at the slow corner misses by 0.200 ns on 6 endpoints (u_host_write/fsm[2] to
   u_directory/res_write), and hold at the fast corner by 0.037 ns in func (cmd_valid into the
   scan input of cmd_task[3]) and 0.052 ns in shift (40 endpoints, the host command port into
-  cmd_task, whose registers' clock arrives 0.39 ns after the arrival that the port's input delay
+  cmd_task, whose registers' clock arrives 0.38 ns after the arrival that the port's input delay
   counts from), on sign-off's extraction (run route-10). The repairs end on global-route parasitics
   fitted to that extraction (`flow/rc.tcl`, from `scripts/rc_fit.py`), which read -0.01 ns of
   setup and +0.05 ns of hold there. The timing ECO on the routed database (`make eco`) has not
