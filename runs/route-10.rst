@@ -185,9 +185,13 @@ afterwards, so the committed ``route_eco.tcl`` is commit 9898cc1's:
   nets), the detailed router stopped with DRT-1010 on SRAM clock nets (``capture_leaf_*``),
   which the committed script leaves out as clock nets. With those removed too (5,055 nets), the
   router's first pass climbed past 900,000 violations at 80% and the trial was stopped.
+
+The kit's extra DRC rules on route-9
+------------------------------------
+
 While routing, run route-9's GDS went through sign-off's drc with the kit's extra rules (run
 apart, ``--only drc``): the main rules and four extra parts wrote no marker, the wells-and-active
-part ended after 3 hours 6 minutes with none, and the latch-up part had not ended after 3 hours
-52 minutes when this was recorded. The whole ``make signoff SIGNOFF_ARGS=--record`` on route-9
+part ended after 3 hours 6 minutes with none, and the latch-up part had not ended after 4 hours
+9 minutes when this was recorded. The whole ``make signoff SIGNOFF_ARGS=--record`` on route-9
 without the extra rules ended with SIGNOFF OPEN (25 passed; antenna, slack, clocks and
 electrical open); route-10's run replaced its record.

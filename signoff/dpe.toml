@@ -14,7 +14,7 @@ gds = "build/dpe/results/ihp-sg13g2/dpe/$variant/6_final.gds"
 
 # The kit's extra DRC rules are left out, as sign-off's release bars leave them out for a design
 # of over 10,000 cells. On run route-9's GDS their wells-and-active part took 3 h 6 min (no
-# marker) and the latch-up part had not ended after 3 h 52 min; the main rules run in full.
+# marker) and the latch-up part had not ended after 4 h 9 min; the main rules run in full.
 [decks]
 extra_rules = false
 

@@ -139,7 +139,7 @@ The design is not signed off. What stands between it and sign-off:
 - `drc` runs the kit's main rules only (`decks.extra_rules = false`). On route-9's GDS, run apart
   with the extra rules, their wells-and-active part ended after 3 hours 6 minutes with no
   violation, the other four short parts wrote none, and the latch-up part had not ended after
-  3 hours 52 minutes when this was written. The kit's density rules were not checked (the
+  4 hours 9 minutes when this was written. The kit's density rules were not checked (the
   `decks.density` key is not set), and no metal fill is drawn.
 - The vertical channels between bank columns set the detailed router's time: most of its
   violations lie along the SRAM edges there (1,003 of 1,166 on route-9 and 1,136 of 1,385 on
