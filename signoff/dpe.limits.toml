@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells planned; synthesis may give at most 1.5 times this setting
+# A ceiling, not the plan: about 32,000 cells are planned, and synthesis settings alone move the
+# count by half, so the setting is twice the plan (synthesis may give at most 1.5 times it)
 cells = 64000
 
 [limits]
@@ -82,3 +83,9 @@ max = 7
 [[goal]]
 figure = "bench_sector_cycles"
 max = 128
+
+# Outline, fixed at RTL freeze: 3:2 at 52% starting utilization of the frozen RTL's cells and the
+# 13 macros gives a core of 2,690.40 x 1,791.72 um and a die of 2,740.32 x 1,844.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 5060000

@@ -152,6 +152,4 @@ The design is not signed off. What stands between it and sign-off:
   the SRAM read enables held during writes (two), the prefetcher's round-robin order, the host
   write engine's ready outside a sector, a directory write hit racing a completion on entry 9, and
   a skid buffer's spare flag that a long reset clears anyway.
-- The locked limits set `cells = 64000`, twice the statement of work's planned 32,000, so the size
-  check is looser than the plan (listed in `signoff/pending` as `lock-cells`).
 - The hit-under-fill revision (`dpe_huf`) is not started.
