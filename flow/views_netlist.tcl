@@ -1,4 +1,4 @@
-# Abstract, netlists and parasitics of dpe
+# Abstract and netlists of dpe
 
 read_db $::env(VIEW_ODB)
 
@@ -23,12 +23,3 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $::env(VIEW_DIR)/dpe.v
 write_verilog -include_pwr_gnd $::env(VIEW_DIR)/dpe_pg.v
-
-# Parasitics estimated from placement, for a database that the flow has not extracted
-if {![file exists $::env(VIEW_SPEF)]} {
-  foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
-  }
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement -spef_file $::env(VIEW_DIR)/dpe_estimated.spef
-}
