@@ -607,6 +607,124 @@ for { set round 0 } { $round < 40 } { incr round } {
 utl::info FLW 959 [format "%d padding buffers removed from late subtrees, latest sink at %.3f ns, earliest at %.3f ns." \
   $padding_removed $latest $earliest]
 
+# Sinks on branch nets
+# The tree builder can hang a register on a branch net beside the leaf buffers that the net
+# feeds. Such a register sees the whole branch wire: u_die_queue/u_die_req_skid/spare_valid sat
+# 0.30 pF of wire away from its branch buffer, across a bank row, and its clock slew at the
+# typical corner was 200 ps against sign-off's 150 ps (run route-10). Each such sink moves to
+# the nearest leaf under the same clock gate that has room for it.
+proc clock_gate_of { net } {
+  for { set level 0 } { $level < 32 } { incr level } {
+    set driver [driver_of $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match *lgcp* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_clock_buffer { pin } {
+  set master [[$pin getInst] getMaster]
+  return [expr {[string match sg13g2_buf_* [$master getName]] && [$pin getIoType] eq "INPUT"}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set loads [lmap pin [$net getITerms] { if { [$pin getIoType] eq "INPUT" } { set pin } else { continue } }]
+  if { [llength [lmap pin $loads { if { [is_clock_buffer $pin] } { set pin } else { continue } }]] } {
+    continue
+  }
+  if { [string match capture_* [[$driver getInst] getName]] } {
+    continue
+  }
+  lappend leaves [list $net $driver [llength $loads] [clock_gate_of $net]]
+}
+set moved_sinks 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  set master [[$term getInst] getMaster]
+  if { [$master isBlock] || [string match *lgcp* [$master getName]] } {
+    continue
+  }
+  set net [$term getNet]
+  set driver [driver_of $net]
+  if { $driver eq "" || [string match capture_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set loads [lmap load [$net getITerms] { if { [is_clock_buffer $load] } { set load } else { continue } }]
+  if { ![llength $loads] } {
+    continue
+  }
+  set gate [clock_gate_of $net]
+  lassign [$term getAvgXY] found x y
+
+  # The leaves below the branch first, so that the register keeps its subtree
+  set below {}
+  set pending [lmap load $loads { [[$load getInst] findITerm X] getNet }]
+  while { [llength $pending] } {
+    set next [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $next eq "NULL" } {
+      continue
+    }
+    lappend below $next
+    foreach load [$next getITerms] {
+      if { [is_clock_buffer $load] } {
+        lappend pending [[[$load getInst] findITerm X] getNet]
+      }
+    }
+  }
+  set best -1
+  foreach scope {below all} {
+    set best_distance 1e12
+    set index 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_driver count leaf_gate
+      if { $count < 8 && $leaf_gate eq $gate && ($scope eq "all" || $leaf_net in $below) } {
+        lassign [$leaf_driver getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if { $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if { $best >= 0 } {
+      break
+    }
+  }
+  if { $best < 0 } {
+    utl::warn FLW 963 "No leaf with room for [[$term getInst] getName] on branch net [$net getName]."
+    continue
+  }
+  clock_route_open
+  lassign [lindex $leaves $best] leaf_net leaf_driver count leaf_gate
+  $term disconnect
+  $term connect $leaf_net
+  lset leaves $best 2 [expr {$count + 1}]
+  incr moved_sinks
+  utl::info FLW 964 [format "%s moved from branch net %s to leaf net %s, %.0f um away." \
+    [[$term getInst] getName] [$net getName] [$leaf_net getName] [expr {$best_distance / 1000.0}]]
+}
+utl::info FLW 965 "$moved_sinks sinks moved from branch nets onto leaves."
+
 # Early leaves
 # Leaves close to the root clock their registers up to 0.75 ns before the latest ones, which
 # alone puts the skew over its limit. Each such leaf gets one or two buffers ahead of it, in
