@@ -35,7 +35,7 @@ ci:
 
 # Whole sign-off of the final layout, then the project's own checks, each run whatever the other
 # gives. Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
-signoff: | $(DPE_RESULTS)/6_final.gds
+signoff: | $(DPE_FINAL)/6_final.gds
 	@status=0; \
 	signoff run signoff/dpe.toml -j $(SIGNOFF_CORES) --out build/signoff/dpe $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-fails check-cases || status=1; \

@@ -32,7 +32,11 @@ cts: | $(DPE_RESULTS)/3_place.odb
 # Repair on global-route parasitics takes two passes, since the first one's rerouted nets detour
 # again (run signoff-1).
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
-GRT_REPAIR_TIMING = $(ORFS) DPE_GRT_REPAIR_DESIGN=0 run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+# Its hold margin covers the difference between these parasitics and sign-off's extraction at the
+# fast corner: on the 300 endpoints of least hold slack of run route-10, sign-off read a median of
+# 0.023 ns less, 0.052 ns less at the 5th percentile and 0.104 ns less at worst (cmd_task[3]).
+GRT_HOLD_MARGIN = 0.10
+GRT_REPAIR_TIMING = $(ORFS) DPE_GRT_REPAIR_DESIGN=0 HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 # Antenna diodes go in on the global route, after the repairs (flow/grt_antenna.tcl).
 GRT_ANTENNA = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 # Then a full global route with the diodes in place (flow/grt_reroute.tcl), at the thread count
@@ -75,8 +79,16 @@ finish: | $(DPE_RESULTS)/5_route.odb
 # incremental routing of the touched nets, fill and GDS.
 # The ECO's router runs at a count of its own.
 ECO_CORES = 12
+# The ECO's extraction is sign-off's own, so its hold repair keeps only a small margin.
+ECO_HOLD_MARGIN = 0.02
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
+
+# The ECO's result is the final layout, which sign-off and the project's checks judge.
+DPE_FINAL = $(ECO_RESULTS)
+
+$(ECO_RESULTS)/6_final.gds: | $(DPE_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory eco
 
 eco: | $(DPE_RESULTS)/5_route.odb
 	rm -rf $(ECO_RESULTS) $(DPE_WORK)/logs/ihp-sg13g2/dpe/eco $(DPE_WORK)/reports/ihp-sg13g2/dpe/eco
@@ -84,7 +96,7 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=5_4_routed.odb \
-	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 

@@ -4,10 +4,14 @@ CHECKS_WORK = $(CURDIR)/build/checks
 CHECK_THREADS = 4
 CHECK_OPENROAD = timeout 7200 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-# First database of a list that exists, or nothing
-latest = $(firstword $(wildcard $(addprefix $(DPE_RESULTS)/,$(1))))
+# The final layout that sign-off judges, and sign-off's extraction of it
+DPE_FINAL ?= $(DPE_RESULTS)
+SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/dpe/parasitics
 
-.PHONY: checks check-reset check-scan check-clock check-layout check-cases
+# First database of a list that exists, in the final layout's folder and then in the flow's, or nothing
+latest = $(firstword $(wildcard $(addprefix $(DPE_FINAL)/,$(1)) $(addprefix $(DPE_RESULTS)/,$(1))))
+
+.PHONY: checks check-reset check-scan check-clock clock-estimate check-layout check-cases
 
 checks: check-reset check-scan check-clock check-layout
 
@@ -18,22 +22,22 @@ checks: check-reset check-scan check-clock check-layout
 check-reset:
 	status=0; \
 	scripts/reset_xcheck $(DPE_RESULTS)/1_2_yosys.v || status=1; \
-	$(if $(wildcard $(DPE_RESULTS)/6_final.v),scripts/reset_xcheck $(DPE_RESULTS)/6_final.v || status=1;) \
+	$(if $(wildcard $(DPE_FINAL)/6_final.v),scripts/reset_xcheck $(DPE_FINAL)/6_final.v || status=1;) \
 	exit $$status
 
 # Scan flush on the latest stitched database, with the flow's netlist when it wrote one
 check-scan:
 	scripts/scan_flush $(or $(call latest,6_final.odb 5_route.odb 4_cts.odb 3_place.odb),$(DPE_RESULTS)/3_place.odb) \
-	  $(if $(wildcard $(DPE_RESULTS)/6_final.odb),$(wildcard $(DPE_RESULTS)/6_final.v))
+	  $(if $(call latest,6_final.odb),$(wildcard $(dir $(call latest,6_final.odb))6_final.v))
 
-# Clock tree after clock tree synthesis, and on the final database with its parasitics
+# Clock tree of the final layout on sign-off's extraction at each corner, in both modes. The
+# clock-tree stage's placement estimate is reported apart (clock-estimate) and not judged, since
+# the target is the delivered layout's.
 check-clock:
-	status=0; \
-	CLOCK_DATABASE=$(DPE_RESULTS)/4_cts.odb $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1; \
-	$(if $(wildcard $(DPE_RESULTS)/6_final.odb),CLOCK_DATABASE=$(DPE_RESULTS)/6_final.odb \
-	  $(if $(wildcard $(DPE_RESULTS)/6_final.spef),CLOCK_SPEF=$(DPE_RESULTS)/6_final.spef) \
-	  $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1;) \
-	exit $$status
+	CLOCK_DATABASE=$(DPE_FINAL)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+
+clock-estimate: | $(DPE_RESULTS)/4_cts.odb
+	-CLOCK_DATABASE=$(DPE_RESULTS)/4_cts.odb $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 # Utilization and top-metal rules at floorplan and on the latest placed or routed database
 check-layout:

@@ -17,6 +17,16 @@ set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 if { $spef ne "" && ![file exists $spef] } {
   fail "SPEF $spef not found"
 }
+# A folder of one SPEF for each corner, named as sign-off names its extraction
+set spef_folder [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+set spef_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if { $spef_folder ne "" } {
+  dict for {corner name} $spef_corners {
+    if { ![file exists $spef_folder/$name.spef] } {
+      fail "SPEF $spef_folder/$name.spef not found"
+    }
+  }
+}
 
 # Limits
 set max_insertion 3.0
@@ -170,6 +180,9 @@ foreach library [[ord::get_db] getLibs] {
 
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if { $spef_folder ne "" } {
+  set spef $spef_folder/[dict get $spef_corners $corner].spef
+}
 if { $spef ne "" } {
   read_spef $spef
   report "parasitics from $spef"

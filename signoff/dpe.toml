@@ -3,9 +3,9 @@ include = ["signoff/dpe.limits.toml", "signoff/dpe_power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The flow variant: base, or eco for the timing ECO on the routed database (make eco)
+# The final layout is the ECO's (make eco) on the routed database of the flow variant base
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/dpe/results/ihp-sg13g2/dpe/base/1_2_yosys.v"
