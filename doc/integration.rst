@@ -1,54 +1,34 @@
 Dunstable-DPE integration notes
 ===============================
 
-Dunstable-DPE is delivered as a hard block for the controller's chip. The die
-is 2,740.32 x 1,844.64 um around a core of 2,690.40 x 1,791.72 um, with the host
-side on the north edge, the flash side on the south edge and firmware and test
-on the west edge. The east edge has no pins. The ports, formats and registers
-are given in *Dunstable-DPE interface*, and the block's structure in
+Dunstable-DPE is delivered as a hard block for the controller's chip, in two
+steppings. The base revision ``dpe`` serves a hit only once its line has
+filled. The second stepping ``dpe_huf`` adds hit-under-fill as a functional ECO
+on the routed base database, with the macros, pins and clock tree frozen, so
+both steppings have the same outline, pins, supply straps and SRAM places, and
+the chip's floorplan does not change between them. The die is 2,740.32 x
+1,844.64 um around a core of 2,690.40 x 1,791.72 um. The ports, formats and
+registers are given in *Dunstable-DPE interface*, and the block's structure in
 *Dunstable-DPE specification*. These notes give what the chip has to provide
 and match.
 
-Shared core reset
------------------
-
-``rst_n`` must be the controller's core reset, the same net that resets the
-command decoder, the SD interface, the ECC and the flash interface manager. A
-core reset clears every task and line in the block, and it relies on its
-neighbours on ``clk`` being reset at the same time, so that no core transfer
-survives on either side. Nothing in the block cancels a die read that the flash
-manager still holds, or a fill or drain in flight, so driving ``rst_n`` on its
-own would let old fill data reach a reused entry. ``fw_rst_n`` can be the
-firmware CPU's own reset. Both clocks must run while either reset is asserted,
-and the minimum lengths in *Dunstable-DPE interface*, Clocks and resets, apply.
-
-Clocks
-------
-
-``clk`` enters on the south edge at the foot of the west vertical channel,
-between the first and second bank columns. The block's tree starts at the
-centre of the middle band, so every ``clk`` sink sees the same trunk from the
-pin. The chip must treat the pin as a sink whose insertion delay is the block's
-own, and balance its tree so that the block and its neighbours on ``clk`` see
-the same clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure for ``clk``
-     - Limit
-   * - Insertion delay from the ``clk`` pin to any register or macro clock
-     - 3.0 ns at most
-   * - Skew between the block's ``clk`` sinks
-     - 0.7 ns at most
-
-The insertion delay is estimated at 2.3 to 2.7 ns before clock tree synthesis.
-It is measured on the routed design at every corner and recorded with the
-routed run. ``fw_clk`` enters on the west edge. Its tree is small and has no
-insertion-delay target. In scan shift both clocks run at 25 MHz.
+Figures are from run route-10 of the base revision unless a row says
+otherwise. Layout figures of ``dpe_huf`` are not given yet, because its ECO has
+not produced a layout.
 
 Pins
 ----
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the die edge (``clk`` is
+0.2 x 1.0 um), on Metal2 along the north and south edges and on Metal3 along
+the west edge. The east edge has
+no pins. Each port group is placed across from the block that it connects to.
+The SD interface and command decoder are across the die to the north, and the
+ECC and flash manager sit next to the south edge. The table is read from the
+final database by ``flow/views_netlist.tcl``, which writes every pin with its
+edge, layer, centre and antenna areas to ``dpe_pins.csv`` among the views.
+Positions are in um from the die's lower left corner, along the edge (x for
+north and south, y for west).
 
 .. list-table::
    :header-rows: 1
@@ -56,27 +36,184 @@ Pins
    * - Edge
      - Ports
      - Pins
+     - From
+     - To
    * - north
-     - ``desc_``, ``ready_map``, ``host_cmd_``, ``host_rd_``, ``host_wr_``
-     - 176
+     - ``host_rd_data``, ``host_rd_valid``, ``host_rd_last``, ``host_rd_ready``,
+       ``host_wr_data``, ``host_wr_valid``, ``host_wr_last``
+     - 69
+     - 393.12
+     - 825.12
+   * - north
+     - ``host_wr_ready``, ``host_cmd_task``, ``host_cmd_valid``,
+       ``host_cmd_write``, ``host_cmd_ready``
+     - 9
+     - 844.32
+     - 888.48
+   * - north
+     - ``desc_ready``, ``desc_valid``, ``desc_data``
+     - 66
+     - 902.88
+     - 1,730.40
+   * - north
+     - ``ready_map``
+     - 32
+     - 929.76
+     - 1,009.44
    * - south
-     - ``die_req_``, ``fill0_``, ``fill1_``, ``drain0_``, ``drain1_``,
-       ``clk``
-     - 347
-   * - west, within the middle band
-     - ``reg_``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``,
-       ``rst_n``, ``fw_clk``, ``fw_rst_n``
+     - ``fill0_data``, ``fill0_valid``, ``fill0_last``, ``fill0_ready``,
+       ``fill1_data``, ``fill1_valid``, ``fill1_last``, ``fill1_ready``
+     - 134
+     - 44.64
+     - 800.16
+   * - south
+     - ``drain0_line``, ``drain1_line``
+     - 10
+     - 437.28
+     - 808.80
+   * - south
+     - ``clk``
+     - 1
+     - 893.76
+     - 893.76
+   * - south
+     - ``fill1_line``, ``fill1_sector``
+     - 7
+     - 937.44
+     - 985.44
+   * - south
+     - ``drain0_data``, ``drain1_data``, ``drain0_valid``, ``drain0_last``,
+       ``drain0_ready``, ``drain1_valid``, ``drain1_last``, ``drain1_ready``,
+       ``drain0_sector``, ``drain1_sector``
+     - 138
+     - 805.92
+     - 2,297.76
+   * - south
+     - ``die_req_data``, ``die_req_valid``, ``die_req_ready``
+     - 50
+     - 1,240.80
+     - 2,690.40
+   * - south
+     - ``fill0_line``, ``fill0_sector``
+     - 7
+     - 1,731.36
+     - 1,762.08
+   * - west
+     - ``reg_``, ``fw_clk``, ``fw_rst_n``, ``rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``test_mode``
      - 99
+     - 769.02
+     - 1,112.58
 
-Each port group is placed across from the block that it connects to. The SD
-interface and command decoder are across the die to the north, and the ECC and
-flash manager sit next to the south edge. Every data port is registered in the
-band beside its edge, with at most a buffer between pin and register.
+That is 176 pins on the north edge, 347 on the south edge and 99 on the west
+edge, within the middle band, 622 in all. The ranges overlap where groups
+interleave. ``desc_data`` runs across ``ready_map``, and on the south edge the
+drain buses run from 805.92 um past ``clk``, the fill tags and the die
+requests.
 
 The port budgets assume that each input is driven by ``sg13g2_buf_4`` (the
 clocks by ``sg13g2_buf_8``) and that each output drives 20 fF. For hold the
 block assumes that an input changes no earlier than 0.1 ns after the clock
-edge at its pin, and that an output needs no hold time outside.
+edge at its registers, and that an output needs no hold time outside.
+
+Clocks
+------
+
+``clk`` enters on the south edge at x = 893.76 um, at the foot of the west
+vertical channel, and ``fw_clk`` on the west edge at y = 772.38 um. The
+``clk`` tree starts at the centre of the middle band, so every ``clk`` sink
+sees the same trunk from the pin. The chip must treat each clock pin as a sink
+whose insertion delay is the block's own and balance its tree so that the
+block's registers and those of its neighbours on ``clk`` see the same edge. The
+port budgets count from the mean clock arrival at the block's registers, so the
+mean is the figure to balance to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` mean arrival at the registers (sign-off)
+     - 2.426
+     - 1.579
+     - 1.099
+   * - ``clk`` shortest and longest tree path (Liberty views)
+     - 1.952 to 2.595
+     - 1.300 to 1.793
+     - 0.910 to 1.306
+   * - ``fw_clk`` mean arrival at the registers (sign-off)
+     - 0.782
+     - 0.499
+     - 0.337
+   * - ``fw_clk`` shortest and longest tree path (Liberty views)
+     - 0.684 to 0.722
+     - 0.440 to 0.468
+     - 0.300 to 0.321
+
+The mean arrivals are sign-off's figures on its own extraction, and the tree
+paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+Liberty views, which the chip's timing reads. The specification limits the
+``clk`` insertion delay to 3.0 ns and the skew to 0.7 ns. The project's clock
+check measured 2.845 ns of insertion delay and 0.643 ns of skew at slow on the
+final database of run route-10 (README, Targets), and sign-off's clock check
+read 0.637 ns of skew. ``fw_clk`` has no insertion-delay target. In scan shift both
+clocks run at 25 MHz.
+
+Timing views
+------------
+
+``make views`` writes one Liberty model of the block for each corner, from the
+final database, sign-off's extraction of that corner and the flow's functional
+constraints with ``scan_en`` left free, so the scan ports have arcs too. Every
+corner is written in an OpenROAD session of its own. With several corners
+loaded in one session, the fast model would carry the slow corner's
+clock-to-output delays and hide hold misses at the chip, so
+``scripts/views_clock_to_output.py`` checks that every clock-to-output arc reads
+slow > typical > fast and ``make views`` fails otherwise. The clock ports'
+driving cells are left out of the models, because the chip's own tree drives
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and SRAMs
+     - Clock-to-output arcs (ns, lightest load)
+   * - ``dpe_slow.lib``
+     - ``slow_1p08V_125C``
+     - 1.141 to 6.515
+   * - ``dpe_typ.lib``
+     - ``typ_1p20V_25C``
+     - 0.723 to 4.162
+   * - ``dpe_fast.lib``
+     - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+     - 0.488 to 2.833
+
+The arcs count from the clock pin and include the tree, so they are compared
+with the chip's own tree at the neighbours, not with the port budgets alone.
+The longest arc, ``drain1_line[1]`` at 6.515 ns, reaches its pin through four
+buffers, because the same register also feeds the drain logic across the
+block. Timed on sign-off's extraction at slow, it meets its 3.3 ns budget with
+0.056 ns to spare, counted from the mean arrival.
+
+For setup the chip's timing reads ``dpe_slow.lib`` with the slow corner of its
+own cells, and for hold ``dpe_fast.lib`` with the fast corner. Each model
+belongs to its corner alone. A multi-corner session must give each model to
+its own corner (``define_corners`` and ``read_liberty -corner``). Setup and hold
+inside the block are the block's own sign-off and are not in the models, which
+only hold the boundary paths.
+
+For flat timing the chip can read the final netlist ``dpe.v`` instead, link it
+as an instance, and read ``dpe_slow.spef``, ``dpe_typ.spef`` or
+``dpe_fast.spef`` for that corner with ``read_spef -path INSTANCE``. The SPEF
+files are sign-off's own extraction of each corner. ``dpe_func.sdc`` and
+``dpe_shift.sdc`` are the block's constraints of each mode with the port
+delays resolved on the final layout, each input and output delay counting from
+the clock pin of the register nearest the mean arrival at typical
+(``-reference_pin``).
+They serve timing the block alone from those files.
 
 Register port timing
 --------------------
@@ -86,18 +223,35 @@ pins, so the firmware CPU must be clocked by the same ``fw_clk``. Of the
 16.667 ns period, the chip may use 6.7 ns outside the block on each input and
 output, and the block uses the remaining 9.97 ns less the 0.25 ns setup
 uncertainty. ``reg_ack``, ``reg_err`` and ``reg_rdata`` leave from registers.
-The figures refer to ``fw_clk`` at the block's pin. The chip's timing has to
-add any difference between the CPU's clock and that pin, because the block's
-``fw_clk`` insertion delay is not matched to anything.
+The figures refer to ``fw_clk`` at the block's registers. The chip's timing
+has to add any difference between the CPU's clock and that point, because the
+block's ``fw_clk`` insertion delay is not matched to anything.
 
 The CPU must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the rise of
 ``reg_req`` until ``reg_ack`` rises, as the four-phase handshake asks.
 
+Resets and the neighbours
+-------------------------
+
+``rst_n`` must be the controller's core reset, the same net that resets the
+command decoder, the SD interface, the ECC and the flash interface manager. A
+core reset clears every task and line in the block, and it relies on its
+neighbours on ``clk`` being reset at the same time, so that no core transfer
+survives on either side. Nothing in the block cancels a die read that the flash
+manager still holds, or a fill or drain in flight, so driving ``rst_n`` on its
+own would let old fill data reach a reused entry. ``fw_rst_n`` can be the
+firmware CPU's own reset. A firmware reset alone leaves the core's
+configuration and traffic as they are. Both clocks must run while either reset
+is asserted, and the minimum lengths in *Dunstable-DPE interface*, Clocks and
+resets, apply.
+
 Power
 -----
 
-The grid is built from these layers. ``VDD`` and ``VSS`` are brought out as the
-TopMetal1 straps, and nothing is drawn on TopMetal2, which is left to the chip.
+The supply pins are ``VDD`` and ``VSS``. Each is brought out on TopMetal1 as
+36 north-south straps of 2.2 um and the two vertical sides of the ring, 38
+shapes in the LEF, and nothing is drawn on TopMetal2, which is left to the
+chip. The grid is built from these layers.
 
 .. list-table::
    :header-rows: 1
@@ -129,19 +283,60 @@ TopMetal1 straps, and nothing is drawn on TopMetal2, which is left to the chip.
      - n/a
 
 The block is fed where its TopMetal1 straps cross the chip's TopMetal2 straps,
-which run east-west over it, and the chip must place a TopVia2 array at every
-such crossing. The feed points therefore lie on the TopMetal1 straps, every
-75.6 um across the block for each net. The block's IR-drop figure holds for
-chip TopMetal2 straps of each net every 75.6 um or closer, so that the feed
-points form a grid of at most 75.6 um in both directions. Where the chip's
-TopMetal2 straps are wider than 5 um and run side by side for more than 50 um,
-the kit's TM2.bR rule asks for 5 um between them. That spacing is the chip's,
-since the block has no TopMetal2.
+which must run east-west over it, and the chip must place a TopVia2 array at
+every such crossing. Sign-off's IR-drop check feeds the grid at these points,
+listed in ``signoff/dpe_power_sources.toml`` (generated by
+``scripts/power_sources.tcl``). They assume chip straps of each net every
+75.6 um, centred at y = 47.26 um for ``VDD`` and y = 40.06 um for ``VSS`` plus
+multiples of 75.6 um, which gives 24 crossings on each of the 36 straps, 864
+feed points for each net. A chip grid with coarser TopMetal2 straps feeds the
+block at fewer points than the IR-drop figure assumes.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their
 drops add. This level takes 3% of the supply per rail, measured from the feed
-points to any cell or macro pin in the block. The chip's own drop from its pads
-to the feed points comes on top of that and has to fit in the chip's share.
+points to any cell or macro pin in the block, and sign-off measured 0.159%
+(1.911 mV) on the workload run. The chip's own drop from its pads to the feed
+points comes on top of that and has to fit in the chip's share.
+
+Where the chip's TopMetal2 straps are wider than 5 um and run side by side for
+more than 50 um, the kit's TM2.bR rule asks for 5 um between them. That
+spacing is the chip's to keep, since the block has no TopMetal2. The
+project's layout check (``scripts/layout_rules.tcl``) found no shape on
+TopMetal2 or TopVia2 in the final database, and it holds the block's own
+TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1, none is
+wider than 5 um, so no side-by-side run needs the wider spacing.
+
+Antennas at the pins
+--------------------
+
+The block's LEF gives every input pin the gate area behind it
+(``ANTENNAGATEAREA``) and every output the diffusion area of its driver
+(``ANTENNADIFFAREA``), summed over the cells on the port's net from the kit's
+cell LEF, since OpenROAD's abstract has none. Most inputs reach one buffer or
+delay cell, with 0.109 to 0.213 um2 of gate. ``clk`` and ``fw_clk`` reach two
+``sg13g2_buf_16`` (2.90 um2) and ``test_mode`` 1.92 um2. The unread inputs
+(``reg_addr[1:0]``, ``reg_wdata[31:4]``) reach no gate. ``scan_in[6:0]`` each
+have an antenna diode on their net (2.02 um2 of diffusion) and ``scan_in[7]``
+two. Outputs have 0.30 to 2.83 um2 of diffusion. The chip's router sees these areas and must
+keep the ratio of its own wire on each pin within the kit's rules.
+
+The LEF does not carry the block's own wire between pin and gate, which counts
+towards the same ratio. Sign-off's antenna check on the base revision lists
+192 nets over the rule, and one of them is a port net: ``host_rd_ready``
+already reaches a cumulative ratio of 428.87 on Metal5 against 200 at its input
+buffer (``input6864``). The chip must add no metal to that net before a diode,
+and its antenna check must run on the merged GDS, block included.
+
+Metal fill and density
+----------------------
+
+The block holds no metal fill on any layer. Its rows are closed with filler
+cells, which carry no fill shapes. Sign-off's DRC ran the kit's main rules on
+the block, and the density rules were not checked. The chip's fill must
+therefore cover the whole block area on Metal1 to Metal5, TopMetal1 and
+TopMetal2, and the chip's density check must be run over the block with that
+fill in place. Fill adds capacitance that the SPEF views do not hold, so the
+chip's timing of the boundary paths should allow for it.
 
 Scan
 ----
@@ -157,34 +352,48 @@ and ``test_mode`` bypasses the reset synchronizers so that ``rst_n`` and
 The macros' BIST ports are tied off inside the block, so the buffer and task
 SRAMs cannot be tested through them from the chip.
 
+Second stepping
+---------------
+
+``dpe_huf`` is built from the base revision's routed database. Its outline,
+pins, macros and clock tree are those of ``dpe``, and its sign-off
+configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
+(``[frozen]``) and that the ECO adds, moves or resizes at most 400 cells. The
+chip can therefore swap the views of one stepping for the other without
+changing its floorplan, power grid or clock tree, but it must take every view
+of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ. The
+hit-under-fill ECO has not produced a layout yet, so none of the figures above
+is measured on ``dpe_huf``.
+
 Hand-off views
 --------------
 
-``make views`` builds these views into ``build/dpe/views`` from the final
-routed database of each revision. Each Liberty corner is written in an
-OpenROAD session of its own, since with several corners loaded the fast view
-would take the slow corner's delays.
+``make views`` builds the views of the base revision into ``build/dpe/views``
+and those of ``dpe_huf`` into ``build/dpe/views_huf``. Each is taken from the
+stepping's final database and from the extraction of its own sign-off run
+(``build/signoff/dpe`` and ``build/signoff/dpe_huf``). A SPEF that is older
+than the database, or that leaves a loaded net without parasitics, stops the
+build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Use
-   * - GDS
+   * - ``dpe.gds``
      - Layout for the chip's assembly, DRC and LVS.
-   * - LEF
-     - Abstract with pins, obstructions and the TopMetal1 supply straps.
-   * - Liberty
-     - Timing model of the ports at the slow, typical and fast corners, with
-       the clock insertion delays inside its arcs.
-   * - Verilog netlist
-     - The final netlist, with scan stitched, for the chip's timing, LVS and
-       gate-level simulation.
-   * - SPEF
-     - Parasitics of the final layout.
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
-
-The base revision is ``dpe``. The hit-under-fill revision, ``dpe_huf``, keeps the
-same macros, pins and clock tree, so its LEF pins match the base revision's and
-the chip's floorplan does not change.
+   * - ``dpe.lef``
+     - Abstract with pins, their antenna areas, obstructions and the
+       TopMetal1 supply straps.
+   * - ``dpe_pins.csv``
+     - Every pin with its edge, layer, centre and antenna areas.
+   * - ``dpe_slow.lib``, ``dpe_typ.lib``, ``dpe_fast.lib``
+     - Timing models of the ports at each corner, with the clock insertion
+       delays inside their arcs.
+   * - ``dpe.v``, ``dpe_pg.v``
+     - The final netlist with scan stitched, without and with supplies (the
+       second keeps filler and tap cells, for LVS).
+   * - ``dpe_slow.spef``, ``dpe_typ.spef``, ``dpe_fast.spef``
+     - Sign-off's extraction of the final layout at each corner.
+   * - ``dpe_func.sdc``, ``dpe_shift.sdc``
+     - The block's constraints of each mode.

@@ -3,6 +3,10 @@ include = ["signoff/dpe.limits.toml", "signoff/dpe_power_sources.toml"]
 design = "design_huf.json"
 patience = 4
 
+# The base revision's flow variant, whose final layout the ECO starts from
+[vars]
+base = "base"
+
 # The patched RTL's synthesis, and the ECO's layout in the flow variant huf
 [files]
 synth = "build/dpe/results/ihp-sg13g2/dpe/huf/1_2_yosys.v"
@@ -19,7 +23,7 @@ extra_rules = false
 # ECO changes: the directory and the bank arbiters may lose or move cells, the spares are taken
 # into use there, and filler cells give way to new cells.
 [frozen]
-start = "build/dpe/results/ihp-sg13g2/dpe/base/6_final.odb"
+start = "build/dpe/results/ihp-sg13g2/dpe/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*", "FILLER_*"]
 reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant, which the ECO builds from the spares beside them and new cells placed in the fill"
