@@ -12,8 +12,10 @@ VIEWS_OPENROAD = timeout 3600 openroad -no_init -no_splash -exit -threads $(VIEW
 views: views-base views-huf
 
 # Each revision from its final database and the extraction of its own sign-off run
+VIEWS_BASE_RESULTS ?= $(or $(DPE_FINAL),$(DPE_RESULTS))
+
 views-base:
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=dpe VIEWS_INPUT=$(DPE_RESULTS) \
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=dpe VIEWS_INPUT=$(VIEWS_BASE_RESULTS) \
 	  VIEWS_PARASITICS=$(CURDIR)/build/signoff/dpe/parasitics VIEWS_OUT=$(VIEWS_DIR)
 
 views-huf:
@@ -63,11 +65,10 @@ $(VIEWS_OUT)/dpe_%.spef: $(VIEWS_ODB) | $(VIEWS_OUT)
 	  || { echo "$(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef is missing or older than $(VIEWS_ODB)"; exit 1; }
 	cp $(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef $@
 
-$(VIEWS_OUT)/dpe.lef $(VIEWS_OUT)/dpe.v $(VIEWS_OUT)/dpe_pg.v &: $(VIEWS_ODB) flow/views_netlist.tcl | $(VIEWS_OUT)
-	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views_netlist.tcl > $(VIEWS_OUT)/netlist.log 2>&1
+VIEWS_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-$(VIEWS_OUT)/dpe_pins.csv: $(VIEWS_ODB) flow/views_pins.tcl | $(VIEWS_OUT)
-	$(VIEWS_ENV) VIEW_OUT=$@ $(VIEWS_OPENROAD) flow/views_pins.tcl > $(VIEWS_OUT)/pins.log 2>&1
+$(VIEWS_OUT)/dpe.lef $(VIEWS_OUT)/dpe_pins.csv $(VIEWS_OUT)/dpe.v $(VIEWS_OUT)/dpe_pg.v &: $(VIEWS_ODB) flow/views_netlist.tcl | $(VIEWS_OUT)
+	$(VIEWS_ENV) VIEW_CELL_LEF=$(VIEWS_CELL_LEF) $(VIEWS_OPENROAD) flow/views_netlist.tcl > $(VIEWS_OUT)/netlist.log 2>&1
 
 # With several corners loaded, the fast model would get the slow corner's clock-to-output
 # delays, so every corner is written in a session of its own.
