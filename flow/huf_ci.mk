@@ -1,7 +1,7 @@
 # dpe_huf in CI: the patched sources' checks, and the early sign-off on their synthesis
 HUF_SIGNOFF_CORES ?= 4
 HUF_SIGNOFF_OUT ?= build/signoff
-HUF_SRC = $(CURDIR)/build/huf/src
+HUF_SRC ?= $(CURDIR)/build/huf/src
 HUF_SYNTH = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf/1_2_yosys.v
 
 .PHONY: ci-huf-function ci-huf-synth ci-huf-early

@@ -43,13 +43,14 @@ foreach line [split $report "\n"] {
   }
   set net [$term getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "unannotated: $name"
-    incr loaded
+    if {[incr loaded] <= 20} {
+      puts "unannotated: $name"
+    }
   }
 }
 puts [lindex [split $report "\n"] 0]
 if {$loaded > 0} {
-  error "$::env(VIEW_SPEF) leaves $loaded loaded nets of $::env(VIEW_ODB) without parasitics"
+  error "$::env(VIEW_SPEF) leaves $loaded pins on loaded nets of $::env(VIEW_ODB) without parasitics"
 }
 
 # The model's arcs carry the clock tree's insertion delay, and no source latency.
