@@ -545,3 +545,115 @@ Where requests meet
 Order is free in these cases: which fill stream carries a sector, the order in
 which queued read tasks become ready, which drain stream carries a line, and
 the order of line reads for different lines.
+
+Hit-under-fill stepping
+-----------------------
+
+The second stepping, ``dpe_huf``, serves a read from a line that is still
+being filled as soon as the requested sector has landed. Everything above
+holds for it except what this section lists.
+
+The ports stay exactly as they are. No port is added, removed, widened or
+moved, and the handshakes, budgets, data order, descriptor and die request
+formats, register map, counters, resets and reset lengths are those of the
+base. What differs can only be seen in the timing and order of transfers, in
+the ready map and in three registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dpe``
+     - ``dpe_huf``
+   * - ``ID``
+     - 0x44504531 ("DPE1")
+     - 0x44504532 ("DPE2")
+   * - A read task becomes ready
+     - when the line holding ``start`` is CLEAN, STAGED or DRAINING with that
+       sector valid
+     - when the sector holding ``start`` is valid, also while its line is
+       still FILLING
+   * - A read of a sector that has landed in a line that is still FILLING
+     - waits until every requested sector of the line has landed
+     - served at once
+   * - A fill and a host read in one bank
+     - the fill wins
+     - they take turns (below)
+   * - ``fill0_ready``
+     - high whenever the block is out of reset
+     - can also fall for a cycle after ``fill0`` loses its bank to a host read
+   * - ``HIT_COUNT``, ``MISS_COUNT``
+     - a lookup of a FILLING line misses
+     - a lookup of a landed sector of a FILLING line hits
+
+Firmware tells the steppings apart by ``ID`` alone.
+
+A sector is valid in the buffer once its last beat has been written, as in the
+base, and a read can be served from the cycle after that. No beat of a sector
+leaves on ``host_rd`` before its last fill beat has been accepted on a fill
+stream, and the data are those of the fill.
+
+For a read whose first sector is in the buffer, with no other port using its
+bank and the host ready, the first ``host_rd`` handshake comes 7 cycles after
+the ``host_cmd`` handshake, as in the base. When a fill is writing into the
+same bank it can come one cycle later.
+
+Bank turns
+~~~~~~~~~~
+
+Each bank remembers which of the two sides, fill writes or host reads, it
+granted last. When a fill beat and a host read wait for the bank in the same
+cycle, the side that was not granted last wins, and every grant to either side
+counts, contested or not. After a core reset the fill goes first. ``fill0``
+still wins over ``fill1``, and drain reads still wait for a cycle that no fill
+and no host read uses.
+
+The host asks again in the cycle after a refused read, so a fill and the host
+that both keep asking for one bank are granted in alternate cycles. A sector
+that is in the buffer therefore streams its 128 beats in 128 consecutive cycles
+while the host stays ready, whether or not a fill writes into the same bank,
+and while the host streams from a bank the fill streams into that bank
+together take at least one beat every other cycle. No host write uses a bank
+while a read task executes.
+
+Where requests meet on a filling line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rows take the place of the base's row for a fill and a host read in one
+bank, and add to the other rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in ``dpe_huf``
+   * - A host read of a landed sector while the rest of the line fills
+     - Served. The sector streams in 128 cycles while the host is ready, and
+       the line's other sectors go on filling in the cycles between the host's
+       reads of the bank.
+   * - A host read of a sector that has not landed
+     - The read waits. ``host_rd_valid`` stays low from the end of the
+       previous sector until the sector has landed, and the stream then goes
+       on in data order.
+   * - A fill beat and a host read wanting one bank in the same cycle
+     - The side that the bank did not grant last wins, as above. Which beat
+       of a fill stream is delayed by a host read is free.
+   * - A write task on a filling line
+     - As in the base. ``host_wr_ready`` stays low until every requested
+       sector has landed and the line is CLEAN.
+   * - A drain or an eviction while a line fills
+     - As in the base. A FILLING line is never drained or evicted, whether or
+       not the host is reading it, and a line that a read task has started
+       stays in the buffer until the task has read past it.
+   * - A core reset during a hit under fill
+     - As any core reset. The host stream and the fill stream end at once on
+       both sides, every line becomes FREE, and the task is gone. The next
+       reads after reset find nothing in the buffer, and the bank turns start
+       again with the fill first.
+   * - A firmware reset during a hit under fill
+     - No effect on the host stream, the fill or the ready map.
+
+The order in which the sectors of one line land is free, as in the base, and
+so is the order in which the sectors of a filling line are served to the host
+relative to the fill of its other sectors, as long as each sector is served
+only after it has landed.

@@ -958,3 +958,141 @@ regions of the arbiters and the directory then keep room for the new cells next
 to the logic they join. The task SRAM is a member of the directory's placement
 group, since the placer counts only a group's own instances as fixed area there
 (run route-3).
+
+Hit-under-fill stepping
+-----------------------
+
+The second stepping, ``dpe_huf``, serves a host read from a FILLING line as
+soon as the requested sector has landed, instead of waiting for the whole line.
+It changes three things: the hit condition in ``dpe_directory``, the
+arbitration in every ``dpe_bank`` and in the grant copy of ``dpe``, and the
+value of the ``ID`` register. The ports, the pipelines, the entry states and
+their transitions, pins, victims, drains and the resets stay as in the base.
+What can be seen at the ports is in *Dunstable-DPE interface*, Hit-under-fill
+stepping.
+
+``dpe_huf`` is a functional ECO on the routed ``dpe`` database. The frozen RTL
+stays as it is, and the change is the patch ``eco/dpe_huf_rtl.patch``, which
+``make huf-src`` applies to a copy of ``rtl/``.
+
+Hit condition
+~~~~~~~~~~~~~
+
+A lookup hits when the tag is present and the requested sector is valid,
+whatever the entry's state. Valid bits are set only by a landed fill sector or
+a written host sector, so this adds exactly the landed sectors of FILLING lines
+to the base's hits. Take a line read of entry 7 for all four sectors. Once the
+last beat of sector 2 is in the SRAM, a lookup of sector 2 hits from the next
+cycle on, while sectors 0, 1 and 3 still miss.
+
+A refill keeps the valid bits of the sectors that it does not read, so the
+base's rule that a host read lookup treats an entry whose refill is being
+applied as FILLING is dropped as well. Those sectors hit before, during and
+after the refill.
+
+The prefetcher's ready check uses the same hit, so a queued read task becomes
+ready once its first sector has landed, while the rest of its first line may
+still be on its way. Later sectors of the task are looked up and retried as in
+the base, and each hits from the cycle after its last beat is written.
+
+The decision loses logic. Each entry's qualification is its valid bit for the
+requested sector, ANDed with the tag match before the reduction, and the state
+flags and the refill term drop out. The one-cycle decision and the 7-cycle hit
+are unchanged.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank arbiter holds one more flop, ``host_turn``. It is set in every cycle
+in which the bank grants a fill write (from either fill engine), cleared in
+every cycle in which it grants a host read, and held otherwise. A core reset
+clears it. While ``host_turn`` is set and no host write asks for the bank, a
+host read goes ahead of both fill writes. Otherwise the base's fixed order
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``host_turn``
+     - Order in the bank
+   * - 0
+     - fill 0, fill 1, host write, host read, drain 0, drain 1 (as in the
+       base)
+   * - 1, no host write asking
+     - host read, fill 0, fill 1, drain 0, drain 1
+   * - 1, host write asking
+     - as for 0
+
+A host write and a host read never ask in the same cycle, because one task
+executes at a time, so the last row only keeps the host write's grant the same
+as in the base. When a fill and a host read both wait, the bank therefore
+grants the side that it did not grant last, and a fill grant or a host read
+grant in a cycle that the other side does not contest still counts as that
+side's turn. Fill 0 still goes ahead of fill 1, and drains still take only the
+cycles that no writer and no host read uses.
+
+The grant copy in ``dpe``, which works every requester's grant out again from
+the requests, needs the same flags. It takes the ``host_turn`` output of all
+twelve banks from the bank channels and selects the flag of the bank that the
+host read addresses. There are no spare flops beside the grant copy, so it
+cannot keep flags of its own, and the flags leave flops, so they arrive early
+in the cycle.
+
+The host read engine asks again in the cycle after a refused read. While a
+fill writes into the bank every cycle, the two sides therefore take turns
+cycle by cycle, and a 64-bit word every other cycle is what the host stream
+needs. A sector still streams in 128 cycles while its line fills, and a fill
+stream into a bank that the host reads slows to a beat every other cycle. The
+same holds for a fill into the other entry of the bank. The first read of a
+hit under fill goes at once when the fill had the bank last, which is the
+usual case while the line fills, and one cycle later otherwise.
+
+Requests on a filling line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the design does
+   * - Host read of a landed sector while the rest of the line fills
+     - The lookup hits. The line keeps its state and its ``wanted`` bits, and
+       the fill goes on into the other sectors.
+   * - Host read of a sector that has not landed
+     - The lookup misses and is retried as in the base, with the prefetcher's
+       turn after each miss. It hits from the cycle after the sector's last
+       beat is in the SRAM, since there is no bypass.
+   * - Fill beat and host read for one bank in one cycle
+     - The side that the bank did not grant last wins, by ``host_turn``.
+   * - Write task on a filling line
+     - As in the base. A host write lookup is not granted on a FILLING line,
+       so it is retried until the line is CLEAN.
+   * - Drain or eviction choice
+     - As in the base. A FILLING line is never a victim and never drains, and
+       a hit takes no pin. The read task's own pin, from its prefetch lookup,
+       keeps the line in the buffer after it has become CLEAN until the host
+       leaves it.
+   * - Core reset during a hit under fill
+     - Every entry becomes FREE and every ``host_turn`` flop is cleared with
+       the rest of the core. The neighbours are reset too, so neither the host
+       stream nor the fill stream resumes.
+   * - Firmware reset during a hit under fill
+     - No effect on the core. The stepping adds no register on ``fw_clk``.
+
+Telling the steppings apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x44504531 ("DPE1") in ``dpe`` and 0x44504532
+("DPE2") in ``dpe_huf``. It is the only difference that firmware can read
+directly. Nothing else in the register map or at the ports tells the steppings
+apart, although ``HIT_COUNT`` and ``MISS_COUNT`` will usually show fewer misses
+in ``dpe_huf`` for the same traffic. The new value changes two bits of a
+constant in the read select of ``dpe_regs``.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The change adds one flop to each bank arbiter, twelve in all, on the spare
+flops beside the arbiters, and none in the directory. The spare gates beside
+each arbiter cover its new grant terms, and the directory's change removes
+more gates than it adds.
