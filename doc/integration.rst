@@ -362,8 +362,42 @@ configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
 chip can therefore swap the views of one stepping for the other without
 changing its floorplan, power grid or clock tree, but it must take every view
 of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ. The
-hit-under-fill ECO has not produced a layout yet, so none of the figures above
-is measured on ``dpe_huf``.
+hit-under-fill ECO has not produced a layout yet, so none of the layout
+figures above is measured on ``dpe_huf``.
+
+The ports, budgets, formats, register map and reset lengths are those of the
+base. Firmware and the neighbours see these differences, given in full in
+*Dunstable-DPE interface*, Hit-under-fill stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen by
+     - ``dpe``
+     - ``dpe_huf``
+   * - Firmware, ``ID``
+     - 0x44504531
+     - 0x44504532
+   * - Firmware, ``HIT_COUNT`` and ``MISS_COUNT``
+     - A lookup of a FILLING line misses and is retried.
+     - A lookup of a sector that has landed in a FILLING line hits, so the
+       same traffic reads more hits and fewer misses.
+   * - SD interface, ``ready_map``
+     - A read task becomes ready once the line holding its first sector is
+       filled.
+     - It becomes ready once its first sector has landed.
+   * - SD interface, ``host_rd``
+     - A read from a filling line waits for the whole line.
+     - A landed sector streams at once, and the first beat can come 8 cycles
+       after the command instead of 7 when a fill writes into the same bank.
+   * - Flash manager, ``fill0_ready``
+     - High whenever the block is out of reset.
+     - Can fall for a cycle after ``fill0`` loses its bank to a host read.
+
+Firmware tells the steppings apart by ``ID`` alone. The flash manager must
+honour ``fill0_ready`` as it already does ``fill1_ready``, since a flash
+manager that takes ``fill0_ready`` as always high works with ``dpe`` and loses
+beats with ``dpe_huf``.
 
 Hand-off views
 --------------
