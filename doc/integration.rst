@@ -21,10 +21,10 @@ Pins
 
 Every signal pin is a 0.2 x 0.72 um rectangle at the die edge (``clk`` is
 0.2 x 1.0 um), on Metal2 along the north and south edges and on Metal3 along
-the west edge. The east edge has
-no pins. Each port group is placed across from the block that it connects to.
-The SD interface and command decoder are across the die to the north, and the
-ECC and flash manager sit next to the south edge. The table is read from the
+the west edge. The east edge has no pins. Each port group is placed across
+from the block that it connects to. The SD interface and command decoder are
+across the die to the north, and the ECC and flash manager sit next to the
+south edge. The table is read from the
 final database by ``flow/views_netlist.tcl``, which writes every pin with its
 edge, layer, centre and antenna areas to ``dpe_pins.csv`` among the views.
 Positions are in um from the die's lower left corner, along the edge (x for
@@ -157,9 +157,9 @@ paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 Liberty views, which the chip's timing reads. The specification limits the
 ``clk`` insertion delay to 3.0 ns and the skew to 0.7 ns. The project's clock
 check measured 2.845 ns of insertion delay and 0.643 ns of skew at slow on the
-final database of run route-10 (README, Targets), and sign-off's clock check
-read 0.637 ns of skew. ``fw_clk`` has no insertion-delay target. In scan shift both
-clocks run at 25 MHz.
+final database of run route-10 with the flow's extraction (the README's Targets
+table), and sign-off's clock check read 0.637 ns of skew. ``fw_clk`` has no
+insertion-delay target. In scan shift both clocks run at 25 MHz.
 
 Timing views
 ------------
@@ -212,8 +212,7 @@ files are sign-off's own extraction of each corner. ``dpe_func.sdc`` and
 ``dpe_shift.sdc`` are the block's constraints of each mode with the port
 delays resolved on the final layout, each input and output delay counting from
 the clock pin of the register nearest the mean arrival at typical
-(``-reference_pin``).
-They serve timing the block alone from those files.
+(``-reference_pin``). They serve timing the block alone from those files.
 
 Register port timing
 --------------------
@@ -396,7 +395,7 @@ base. Firmware and the neighbours see these differences, given in full in
 
 Firmware tells the steppings apart by ``ID`` alone. The flash manager must
 honour ``fill0_ready`` as it already does ``fill1_ready``, since a flash
-manager that takes ``fill0_ready`` as always high works with ``dpe`` and loses
+manager that took ``fill0_ready`` as always high would work with ``dpe`` and lose
 beats with ``dpe_huf``.
 
 Hand-off views
