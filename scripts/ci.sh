@@ -1,29 +1,38 @@
 #!/usr/bin/env bash
-# CI sequence: source checks beside the flow through global placement
+# CI sequence: source checks of both steppings beside the flow through global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log=build/ci
 
-# Source-only checks run beside the flow
+# Sources of the hit-under-fill stepping, patched from eco/
+make --no-print-directory huf-src > $log/huf_src.log 2>&1
+huf_src_status=$?
+
+# Source-only checks and the stepping's early sign-off run beside the flow
+declare -A pids
 make --no-print-directory unit > $log/unit.log 2>&1 &
-unit_pid=$!
+pids[unit]=$!
 make --no-print-directory ci-function > $log/function.log 2>&1 &
-function_pid=$!
+pids[function]=$!
+make --no-print-directory ci-huf-function > $log/huf_function.log 2>&1 &
+pids[huf_function]=$!
+make --no-print-directory ci-huf-early > $log/huf_early.log 2>&1 &
+pids[huf_early]=$!
 make --no-print-directory ci-flow > $log/flow.log 2>&1
 flow_status=$?
 
-wait $unit_pid
-unit_status=$?
-wait $function_pid
-function_status=$?
+declare -A statuses=([huf_src]=$huf_src_status [flow]=$flow_status)
+for name in "${!pids[@]}"; do
+    wait "${pids[$name]}"
+    statuses[$name]=$?
+done
 
 # Results
 passed=0
 failed=0
-for step in unit:$unit_status function:$function_status flow:$flow_status; do
-    name=${step%%:*}
-    status=${step##*:}
+for name in huf_src unit function huf_function flow huf_early; do
+    status=${statuses[$name]}
     echo "--- $name (exit $status): last lines of $log/$name.log"
     tail -15 $log/$name.log
     if [ "$status" -eq 0 ]; then
