@@ -4,6 +4,7 @@ DPE_RESULTS ?= $(CURDIR)/build/dpe/results/ihp-sg13g2/dpe/base
 VIEWS_DIR ?= $(CURDIR)/build/dpe/views
 VIEWS_HUF_DIR ?= $(CURDIR)/build/dpe/views_huf
 VIEWS_HUF_RESULTS ?= $(CURDIR)/build/dpe/results/ihp-sg13g2/dpe/huf
+VIEWS_HUF_PARASITICS ?= $(CURDIR)/build/signoff/dpe_huf/parasitics
 VIEWS_THREADS ?= 1
 VIEWS_OPENROAD = timeout 3600 openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
@@ -20,7 +21,7 @@ views-base:
 
 views-huf:
 	$(MAKE) --no-print-directory views-revision VIEWS_NAME=dpe_huf VIEWS_INPUT=$(VIEWS_HUF_RESULTS) \
-	  VIEWS_PARASITICS=$(CURDIR)/build/signoff/dpe_huf/parasitics VIEWS_OUT=$(VIEWS_HUF_DIR)
+	  VIEWS_PARASITICS=$(VIEWS_HUF_PARASITICS) VIEWS_OUT=$(VIEWS_HUF_DIR)
 
 # One revision
 VIEWS_NAME ?= dpe
