@@ -200,6 +200,13 @@ Both models pass. The figures below come from ``make model`` (the rules are in
      - 19,981,265
      - 167
 
+The line protocol model with the background refill of finding 2 was also run on its own,
+with the lookup that pins a STAGED or DRAINING line with sectors missing and the rule
+"refill start" that refills every pinned CLEAN line with holes. It found no error, with
+the liveness check included, in 483,715 states and 2,540,507 rules fired in 34 s on 3
+threads (``make -f model/model.mk MODEL_THREADS=3`` into a separate build folder). That is
+the state count of the table above, so the table's row is this rule set.
+
 The times include the liveness checks, which take most of the pipeline model's run. A
 separate run of the pipeline model with three tasks and without the liveness properties
 also passed (40,369,527 states in 434 s with 14 threads), so two queued tasks that share
