@@ -66,14 +66,14 @@
       "+test=ports",
       "+test=collide",
       "+test=latency",
-      "+test=evict",
+      "+test=evict+write_hits",
       "+test=core_reset",
-      "+test=fw_reset",
-      "+test=reg_reset",
+      "+test=fw_reset+reg_reset",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",
-      "+test=backpressure",
-      "+test=full"
+      "+test=backpressure+round_robin",
+      "+test=full",
+      "+test=refill_full_queue+shared_promise+drain_write_race+refill_drain_slot+depth_one"
     ],
     "timescale": "1ns/1ps"
   },

@@ -165,7 +165,9 @@ against the same rules as the first floorplan.
        last word. The design now holds the line for the whole of the write
        task's run in it (``write_hold``), which includes every sector write.
      - Bench run collide, with a sector write that the host pauses until a
-       drain could start, and bench run backpressure, with random pauses.
+       drain could start, bench run backpressure, with random pauses, and
+       bench test write_hits, with two write tasks in a row into every
+       entry.
    * - DR-12
      - A host read that missed retried every cycle with strict priority. When
        the executing task reached a sector missing from a STAGED line, the
@@ -202,8 +204,11 @@ against the same rules as the first floorplan.
      - serious
      - A refill, like an allocation, needs room in the die queue. Without it
        the lookup changes nothing and the prefetcher retries.
-     - The line protocol model. Its trace (four line reads held in the queue,
-       then a read of the drained line) is not yet a bench case.
+     - The line protocol model, and bench test refill_full_queue, which holds
+       the die queue full (the queue depth read from ``STATUS``), queues a
+       read of a drained line with sectors missing and checks that the refill
+       takes no pin and no slot until ``die_req`` moves, then asks for exactly
+       the missing sectors.
    * - DR-15
      - A prefetch lookup that found a STAGED or DRAINING line with sectors
        missing answered "wait" but kept its pin, which counted as a fetched
@@ -218,8 +223,10 @@ against the same rules as the first floorplan.
        ready only after the drain, against *Dunstable-DPE interface*, and the
        testbench reported it.
      - Bench run collide, which reads staged and draining sectors with the
-       program held back. The line protocol model checked the first fix, and
-       its run with the background refill is not yet recorded.
+       program held back, and a read of a draining line with its second
+       sector missing. The line protocol model checked the first fix, and its
+       run with the background refill passes (483,715 states, *Dunstable-DPE
+       protocol models*, Results).
    * - DR-16
      - A promise was refused only for an entry that was not yet pinned. A
        queued task could promise a line that only the executing task had
@@ -229,9 +236,11 @@ against the same rules as the first floorplan.
      - A promise for an already pinned entry is refused when more than
        ``LINES``-2 entries are pinned, so promises never hold more than
        ``LINES``-2 entries.
-     - The line protocol model, and bench run full, which checks the promised
-       lines against ``LINES``-2. The model's trace through shared pins is not
-       yet a bench case.
+     - The line protocol model, bench run full, which checks the promised
+       lines against ``LINES``-2, and bench test shared_promise, which queues
+       three reads on lines that only the executing task holds while all 24
+       entries are pinned, checks that none becomes ready, and then that a
+       write still finds a line.
    * - DR-17
      - A drain start and a host write lookup could take the same STAGED entry
        in one cycle, so the host write landed in a DRAINING line.
@@ -239,15 +248,20 @@ against the same rules as the first floorplan.
      - A drain start takes a directory cycle of its own, in which no host
        write or prefetch lookup is granted. A background refill does the
        same, after a drain.
-     - The lookup pipeline model. The trace (a second write to the line just
-       written, at several cycle offsets) is not yet a bench case.
+     - The lookup pipeline model, and bench test drain_write_race, which
+       commands a second write to the line just written 0 to 3 cycles after
+       the first, and releases a full die queue at 13 offsets around the
+       second write's command so that the drain start crosses its lookup.
    * - DR-18
      - A refill and a drain start could push into the die queue in the same
        cycle, with one free slot, and lose a request.
      - serious
      - The same as DR-17. A drain or refill start never shares its cycle with
        an allocation or another refill.
-     - The lookup pipeline model. The trace is not yet a bench case.
+     - The lookup pipeline model, and bench test refill_drain_slot, which
+       lets exactly one request out of a full die queue at 9 offsets around
+       the last beat of a write, while the refill of a drained line retries,
+       and checks that no request is lost.
    * - DR-19
      - The order of the prefetcher's work for a queued task was open. If it
        fetched further lines before checking the first one, then with a depth
@@ -256,8 +270,9 @@ against the same rules as the first floorplan.
      - serious
      - The prefetcher checks a queued task whose first line it has pinned
        before it fetches any further line of that task.
-     - The line protocol model with both orders. The trace (22 tasks of two
-       lines at depth 1) is not yet a bench case.
+     - The line protocol model with both orders, and bench test depth_one,
+       in which 22 read tasks of two lines at depth 1 must all become ready
+       and 26 such tasks offered back to back must all run.
    * - DR-20
      - The middle band of 266 um held the directory, task table, host engines
        and register file at 61% of its area, with the task SRAM at its foot,

@@ -129,9 +129,14 @@ Runs
 ----
 
 The bench takes ``+test=NAME`` and ``+seed=N`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``, after one summary line and ``N passed, N failed``. A watchdog
-fails a run that lasts half again as many cycles as it normally takes, so a
-run that hangs under a mutant ends soon. Line addresses are drawn at random
+``BENCH FAIL``, after one summary line and ``N passed, N failed``. A run can
+join several tests with ``+`` (``+test=fw_reset+reg_reset``). They then run in
+that order in one simulation, each after a core reset at the minimum length
+with the neighbour models back at their defaults, and each prints its own
+length in cycles. Sign-off allows twelve runs, so the newer tests share runs
+with older ones of the same kind. A watchdog fails a run that lasts half again
+as many cycles as its tests normally take, so a run that hangs under a mutant
+ends soon. Line addresses are drawn at random
 over the whole address space, so that every tag bit of the directory toggles,
 and the seed also moves the phase of ``fw_clk``.
 
@@ -159,24 +164,20 @@ and the seed also moves the phase of ``fw_clk``.
    * - ``+test=collide``
      - Each case of the interface's collision table, one after another. Lines
        in one bank are found by holding fills until two entries of one bank
-       are allocated. Then the protocol models' counterexamples at the ports:
-       a refill while ``die_req_ready`` is held and the die queue is full, a
-       two-sector read of a draining line with its second sector missing, two
-       line reads allocated in consecutive cycles, a second one-sector write
-       commanded 0 to 3 cycles after a first one to the same line, and a refill
-       queued at each offset from 2 cycles before to 3 after the last beat of
-       a write that will drain into the last free die-queue slot.
+       are allocated. Then a two-sector read of a draining line with its
+       second sector missing (the protocol models' finding 2) and two line
+       reads allocated in consecutive cycles.
      - Two read tasks on one line, writes to a FILLING and a DRAINING line,
        reads of staged sectors, a read that misses in a STAGED line, a read
        after its write, fill and host read in one bank, two fills in one bank,
-       drain and host read in one bank, DR-11, DR-12, protocol model
-       counterexamples 1, 2, 4 and 5 and confirmation C1
+       drain and host read in one bank, DR-11, DR-12, DR-15, the victim
+       re-check
    * - ``+test=latency``
      - 24 hits, each with a descriptor offered 2 cycles before to 3 cycles
        after the host command and the prefetcher busy with new tasks, while
        fills pause. At least 20 latencies and spans must be measured.
      - DR-1
-   * - ``+test=evict``
+   * - ``+test=evict+write_hits``
      - Writes a line, reads 28 other lines through the buffer, reads it back
        and checks that the line read followed the program. Then every entry in
        turn: 24 new lines, then 24 more that must take the entries in the
@@ -195,9 +196,13 @@ and the seed also moves the phase of ``fw_clk``.
        the bench releases the pinned line that leads to a pair not yet met
        within two allocations, and the step must meet all 552 pairs within
        1200 allocations (670 with seed 1). Prefetch off throughout, then
-       mixed traffic over 40 lines.
+       mixed traffic over 40 lines. Then ``write_hits``: 24 new lines take
+       every entry, and each entry's clean line gets a four-sector write task
+       followed at once by a two-sector write task to the same line, with a
+       host pause of 0 to 4 cycles before one sector, and both are read back.
      - DR-2, two read tasks on one line, a read of a staged sector, a read of a
-       line after its write task
+       line after its write task, a write lookup beside the previous sector's
+       completion in every entry
    * - ``+test=core_reset``
      - Core resets in the middle of a fill, a drain, a host read and a host
        write sector, and one while ``fill1_ready`` is low with a second beat
@@ -205,37 +210,100 @@ and the seed also moves the phase of ``fw_clk``.
        command and stray fill beats on both streams are offered from the first
        edge after each reset.
      - DR-4
-   * - ``+test=fw_reset``
+   * - ``+test=fw_reset+reg_reset``
      - Firmware resets in mid-traffic with a non-default ``CONFIG``, then a
        firmware reset at each half-cycle offset over 32 cycles of an access,
        with a new access at once. In reset the CPU bus shows a write of
        ``COUNTER_CLEAR``, so an old access finished at the wrong address shows
-       in the counters.
-     - DR-5, DR-13
-   * - ``+test=reg_reset``
-     - Core reset in each phase of the register handshake (request raised,
-       waiting, acknowledge high, request dropped) for reads and writes, and
-       core reset and both resets at each of 40 cycle offsets of an access.
-     - DR-6, DR-13, a register access during either reset
+       in the counters. Then ``reg_reset``: a core reset in each phase of the
+       register handshake (request raised, waiting, acknowledge high, request
+       dropped) for reads and writes, and a core reset and both resets at
+       each of 40 cycle offsets of an access.
+     - DR-5, DR-6, DR-13, a register access during either reset
    * - ``+test=both_resets +seed=1``, ``+seed=2``
      - Random traffic, then both resets at their minimum lengths with a random
        skew, four times, checking the reset values after each.
      - DR-13
-   * - ``+test=backpressure``
+   * - ``+test=backpressure+round_robin``
      - Random stalls on ``host_rd_ready`` (40%), the drain streams (50%) and
        ``die_req_ready`` (60%), gaps in fills and host writes, long read
-       latency, prefetch depth 7.
-     - DR-11
+       latency, prefetch depth 7. Then ``round_robin``: each of the 32 task
+       numbers in turn is queued as a one-sector read between four tasks (two
+       below it and two above, modulo 32) whose fills are held, so that those
+       four stay in the prefetcher's rotation, and it must become ready within
+       600 cycles.
+     - DR-11, the prefetcher's round-robin order
    * - ``+test=full``
      - 27 waiting read tasks, at most 22 of whose lines may be promised, and a
        four-line read that misses while the rest of the buffer is promised.
        Then 32 tasks of two lines each (25 reads, 7 writes) and a rejected
-       33rd descriptor, all of which must complete. Then 21 promised lines, a
-       12-sector read held in its first line while three one-sector tasks are
-       queued on its three lines, and a write that must still find a line.
-       Last, 22 two-line read tasks at prefetch depth 1, all of which must
-       become ready.
-     - DR-10, DR-12, protocol model counterexample 3 and decision D1
+       33rd descriptor, all of which must complete.
+     - DR-10, DR-12
+   * - ``+test=refill_full_queue+shared_promise+drain_write_race+refill_drain_slot+depth_one``
+     - The protocol models' findings, each as a test of its own, described
+       below.
+     - DR-14, DR-16, DR-17, DR-18, DR-19
+
+Protocol model cases
+~~~~~~~~~~~~~~~~~~~~
+
+Each finding of the protocol models (*Dunstable-DPE protocol models*, Findings
+and Decisions) is a test at the ports, built from the model's trace at full
+size. Three of them need the die queue full. With ``die_req_ready`` held low,
+the bench queues ten one-sector reads of new lines and reads ``STATUS``. An
+allocation that finds no room takes no pin, so the pinned count is the number
+of requests that the block holds, which the tests then use as the queue depth
+(6 in every run so far, the four-entry queue and its two-entry edge buffer).
+``die_req_credit`` lets a given number of requests through while the port is
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Test
+     - Finding
+     - What it does and checks
+   * - ``refill_full_queue``
+     - DR-14
+     - A one-sector write leaves a line CLEAN with three sectors missing after
+       its drain. With the queue held full (exactly, or with one allocation
+       waiting too), a two-sector read of the line is queued, from a missing
+       sector or from the written one. The refill must take no pin (``STATUS``
+       still shows the queue depth) and the task must not be ready. Once
+       ``die_req`` is released, the refill asks for exactly sectors 1 to 3
+       and every task completes.
+   * - ``shared_promise``
+     - DR-16
+     - 21 one-sector reads hold promises, and a 12-sector read executes and is
+       held in its first line, so all 24 entries are pinned. Three one-sector
+       reads queued on its three lines must stay not ready for 300 cycles.
+       Once it completes, at most 22 lines may be pinned and a write to a new
+       line must complete within 2000 cycles.
+   * - ``drain_write_race``
+     - DR-17
+     - A second one-sector write to a line commanded 0 to 3 cycles after the
+       first completes. Then, with the queue full so that the written line
+       cannot drain, ``die_req`` is released from 4 cycles before to 8 cycles
+       after the second write's command, which moves the drain start across
+       the write's lookup. No write beat may be taken while the line drains,
+       no program may leave during a sector write, and both writes read back.
+   * - ``refill_drain_slot``
+     - DR-18
+     - A refill queued from 2 cycles before to 3 after the last beat of a
+       write that will drain, with three requests held. Then, with the queue
+       full and the refill of a drained line retrying, exactly one request is
+       let through from 3 cycles before to 5 after the last beat of a write to
+       another line, so the drain start and the refill meet at one free slot.
+       No request may be lost, the refill must ask for sectors 1 to 3, and
+       both lines' data are checked.
+   * - ``depth_one``
+     - DR-19
+     - At prefetch depth 1, 22 five-sector reads of two lines each must all
+       become ready, then 26 two-sector reads of two lines offered back to
+       back must all run.
+
+All five pass on the base RTL.
 
 Figures
 -------
@@ -266,18 +334,25 @@ the PDK's behavioral ones, built with ``FUNCTIONAL`` defined::
     build/tb/obj/Vdpe_tb +test=collide +period_ns=8.333
 
 ``+trace_from=N +trace_to=M`` prints every port transfer between those clk
-cycles. The twelve runs together take about 5 s of CPU time.
+cycles. The twelve runs together take about 6.3 s of CPU time
+(``rtl_simulation_s`` of sign-off's bench check).
 
 Not checked
 -----------
 
 The bench does not wrap a counter past 2^32, keeps ``test_mode`` and
 ``scan_en`` at 0, and cannot see whether a ready output depends on a valid
-input within a cycle. The hit-under-fill revision needs its own run, which
-streams a sector from a filling line (DR-3).
+input within a cycle.
 
-A few mutants change nothing that the ports can show, so they survive every
-run. They are listed here rather than answered with a test.
+Sign-off's mutant check (``signoff run signoff/dpe.toml --only mutants``) left
+six survivors on the runs before ``round_robin`` and ``write_hits`` were added.
+Two of them looked visible at the ports and got those tests. The round-robin
+mutant (``above[3]`` stuck at 0 in ``dpe_prefetch``, so task 3 is passed over
+whenever another task is waiting) is now caught by ``round_robin``, which
+starves task 3 between tasks 1, 2, 4 and 5. The write hit on entry 9 still
+survives ``write_hits``, for the reason in the table. The other four survivors
+change nothing that a port can show, so they are explained here rather than
+answered with a test.
 
 .. list-table::
    :header-rows: 1
@@ -285,22 +360,42 @@ run. They are listed here rather than answered with a test.
 
    * - Mutant
      - Why no port shows it
-   * - Read enable held high during writes, in either SRAM wrapper
-     - The macro then also drives the written word on its output, but every
-       read is captured at the edge after it and used only then, so the extra
-       output is never taken.
+   * - ``A_REN`` of the task SRAM is ``enable`` instead of ``enable &
+       ~write`` (``dpe_sram_64x64``)
+     - During a write the macro then also puts the written word on
+       ``A_DOUT`` (write-through), and the capture register takes it at the
+       next edge. The task table reads that register only in the cycle after
+       a host command read or a prefetch read (``exec_desc_valid``,
+       ``pf_rd_valid``), and a write cycle is never a read cycle, so the word
+       is never used. The next read loads the register again.
+   * - ``A_REN`` of one bank SRAM held at 1 (``dpe_sram_512x64``, bank 2 in
+       this draw)
+     - The macro ignores ``A_REN`` while ``A_MEN`` is low, so the mutant acts
+       only in write cycles, where it puts the written word on ``A_DOUT``.
+       The reader tag beside the capture register is loaded from the read
+       grants, which are all low in a write cycle, so the read return never
+       passes that word to a reader.
    * - Spare flag of the ``fill1`` edge buffer not reset
-     - During a core reset the buffer's output valid is held low, so the flag
-       clears at the first ``clk`` edge of the reset, which lasts at least 16
-       cycles with the clock running.
+     - The flag's next value is 0 whenever the buffer's output is free, and
+       the output valid is reset, so the flag clears at the first ``clk``
+       edge inside the core reset. The reset lasts at least 16 ``clk``
+       periods with the clock running, so the flag is 0 long before the
+       port opens again.
    * - ``fsm == STREAM`` dropped from the host write engine's word ready
-     - The host write port opens only for the 128 beats of a granted sector,
-       so the edge buffer is empty whenever the engine is outside STREAM.
-   * - A directory entry's write lookup ignored in its dirty update
-     - It matters only when a sector's lookup result meets the completion of
-       the previous sector in the same entry and cycle, and the engine looks
-       up a sector only after the previous one is written.
-   * - One bit of the prefetcher's round-robin mask stuck at 0
-     - The task of that bit is visited later than its turn, which only delays
-       when it becomes ready and its line is read. The interface leaves that
-       order free and sets no bound on the delay.
+     - The host write port opens at the edge where the engine enters STREAM
+       and takes exactly 128 beats, and the engine leaves STREAM only when
+       the last of the 64 words made from them is written. No beat waits in
+       the edge buffer outside STREAM, so the engine's ready has nothing to
+       take there.
+   * - ``write_here[9]`` stuck at 0 in the dirty update of ``dpe_directory``
+       (a write grant on entry 9 not seen by its dirty bits)
+     - It changes ``dirty`` only in a cycle in which entry 9 has both a write
+       grant and a host sector completion. The host write engine is the only
+       source of both. Its completion reaches the directory in the cycle
+       after the bank grant of the sector's last word. Its lookup for the
+       next sector is made in that same cycle, while ``write_busy`` is still
+       set, so it is refused and retried, and a granted lookup changes the
+       entry only in the cycle after its decision. A write grant therefore
+       comes at least two cycles after the completion. ``write_hits``
+       exercises exactly that sequence in every entry, and the mutant
+       survives it.

@@ -251,6 +251,8 @@ module dpe_flash_model (
         request.entry = die_req_data[14:10];
         request.mask = die_req_data[9:6];
         last_die_req_cycle = cycle;
+        if (die_req_hold && die_req_credit > 0)
+          die_req_credit--;
         check(die_req_data[46:45] == die_req_data[16:15] && die_req_data[5:0] == 0
               && request.entry < LINES && request.mask != 0,
               $sformatf("die request 0x%012h: die field, reserved bits, entry or mask out of format", die_req_data));
@@ -358,7 +360,8 @@ module dpe_flash_model (
         fill_progress[k] = fill_current[k] == null ? NONE : fill_beat[k];
         drain_progress[k] = drain_program[k] == null ? NONE : drain_program[k].slot * FLASH_BEATS + drain_program[k].beat;
       end
-      die_req_ready <= !die_req_hold && !chance(die_req_stall_percent);
+      // While held, die_req_credit lets that many requests through one at a time
+      die_req_ready <= (!die_req_hold || die_req_credit > 0) && !chance(die_req_stall_percent);
     end
   end
 

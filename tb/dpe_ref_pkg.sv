@@ -366,6 +366,7 @@ package dpe_ref_pkg;
   bit wr_pausing = 0;
   bit drain_hold = 0;
   bit die_req_hold = 0;
+  int die_req_credit = 0;
   bit rd_hold = 0;
   bit fill_pause = 0;
   bit hold_line [logic [29:0]];

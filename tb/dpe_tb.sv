@@ -26,7 +26,8 @@ module dpe_tb;
   realtime clk_period = 8.333;
   realtime fw_offset;
   int unsigned seed = 1;
-  string test = "workload";
+  string run_name = "workload";
+  string test;
 
   // Ports of the block
   logic        desc_valid;
@@ -987,25 +988,6 @@ module dpe_tb;
     quiesce();
     read_task(free_task(), {line, 2'b00}, 4);
 
-    step("model counterexample 1: a refill while the die queue is full");
-    line = fresh_line();
-    write_task(free_task(), {line, 2'b00}, 1);
-    quiesce();
-    die_req_hold = 1;
-    for (int i = 0; i < 4; i++) begin
-      batch.push_back(free_task());
-      queue_task(batch[$], 0, {fresh_line(), 2'b00}, 1);
-    end
-    t = free_task();
-    queue_task(t, 0, {line, 2'b01}, 1);
-    tick(50);
-    die_req_hold = 0;
-    run_batch(batch);
-    wait_ready(t);
-    check(line_read_mask.exists(line) && line_read_mask[line] == 4'b1110,
-          "refill of a partly written line did not ask for exactly its missing sectors");
-    execute(t);
-
     step("model counterexample 2: a read of a draining line with a sector missing");
     line = fresh_line();
     drain_hold = 1;
@@ -1035,63 +1017,6 @@ module dpe_tb;
     batch.push_back(task_a);
     batch.push_back(task_b);
     run_batch(batch);
-
-    step("model counterexample 4: a write lookup and a drain start on one line");
-    for (int delay = 0; delay < 4; delay++) begin
-      command_request second;
-      line = fresh_line();
-      t = free_task();
-      queue_task(t, 1, {line, 2'b00}, 1);
-      writer = free_task();
-      queue_task(writer, 1, {line, 2'b01}, 1);
-      wait_ready(writer);
-      request = push_command(t, 1);
-      if (delay == 0)
-        second = push_command(writer, 1);
-      `WAIT_UNTIL(request.complete, 2000, "first write task");
-      if (delay > 0) begin
-        tick(delay - 1);
-        second = push_command(writer, 1);
-      end
-      finish_command(second);
-      quiesce();
-      read_task(free_task(), {line, 2'b00}, 2);
-    end
-
-    step("model counterexample 5: a refill and a drain start into the last die queue slot");
-    for (int offset = -2; offset <= 3; offset++) begin
-      logic [29:0] staged;
-      int reader;
-      line = fresh_line();
-      write_task(free_task(), {line, 2'b00}, 1);
-      quiesce();
-      die_req_hold = 1;
-      for (int i = 0; i < 3; i++) begin
-        batch.push_back(free_task());
-        queue_task(batch[$], 0, {fresh_line(), 2'b00}, 1);
-      end
-      staged = fresh_line();
-      writer = free_task();
-      queue_task(writer, 1, {staged, 2'b00}, 1);
-      wait_ready(writer);
-      beats = host_wr_beats;
-      request = push_command(writer, 1);
-      `WAIT_UNTIL(host_wr_beats >= beats + HOST_BEATS + (offset < 0 ? offset : 0), 2000, "host write beats");
-      if (offset > 0)
-        tick(offset);
-      reader = other_free_task(writer);
-      push_descriptor(reader, 0, {line, 2'b01}, 1);
-      tick(50);
-      die_req_hold = 0;
-      wait_descriptors();
-      finish_command(request);
-      run_batch(batch);
-      wait_ready(reader);
-      execute(reader);
-      check(line_read_mask.exists(line) && line_read_mask[line] == 4'b1110,
-            "refill beside a drain start did not ask for exactly the missing sectors");
-      quiesce();
-    end
 
     step("a staged sector rewritten and paused while both drain engines come free");
     // Two held drains keep both engines busy, so the written line stays staged until the rewrite starts
@@ -1745,10 +1670,6 @@ module dpe_tb;
   endtask
 
   task automatic test_full();
-    command_request request;
-    logic [29:0] line;
-    logic [31:0] status;
-    int unsigned beats;
     int long_task;
     int singles [$];
     int ready_lines;
@@ -1784,10 +1705,115 @@ module dpe_tb;
     run_ready_tasks();
     quiesce();
     check_registers();
+  endtask
 
-    step("model counterexample 3: promises beyond the cap through lines shared with the executing task");
-    singles.delete();
-    for (int i = 0; i < 21; i++) begin
+  // Cases from the protocol models' findings (DR-14 to DR-19)
+
+  task automatic read_pinned(output int pinned);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    pinned = status[13:8];
+  endtask
+
+  // With die_req held, one-sector read tasks on new lines fill the die queue. An allocation that
+  // finds no room takes no pin, so the pinned count in STATUS stops at the number of requests the
+  // block can hold, which is what the bench calls the queue depth.
+  task automatic hold_die_requests(int count, ref int batch [$]);
+    die_req_hold = 1;
+    for (int i = 0; i < count; i++) begin
+      batch.push_back(free_task());
+      queue_task(batch[$], 0, {fresh_line(), 2'b00}, 1);
+    end
+    tick(150);
+  endtask
+
+  task automatic release_die_requests(ref int batch [$]);
+    die_req_hold = 0;
+    die_req_credit = 0;
+    run_batch(batch);
+  endtask
+
+  task automatic measure_queue_depth(output int depth);
+    int batch [$];
+    step("die queue depth from the pinned count, with die_req held");
+    quiesce();
+    hold_die_requests(10, batch);
+    read_pinned(depth);
+    check(depth >= 1 && depth < 10, $sformatf("%0d lines pinned by 10 waiting allocations with die_req held", depth));
+    if (depth < 1 || depth >= 10)
+      depth = 4;
+    $display("%s: die queue depth %0d", test, depth);
+    release_die_requests(batch);
+    quiesce();
+  endtask
+
+  // A written sector, drained, leaves its line CLEAN with the other three sectors missing
+  task automatic drained_partial_line(output logic [29:0] line, input logic [1:0] sector);
+    line = fresh_line();
+    write_task(free_task(), {line, sector}, 1);
+    quiesce();
+  endtask
+
+  task automatic check_refill_mask(logic [29:0] line, logic [3:0] missing);
+    check(line_read_mask.exists(line) && line_read_mask[line] == missing,
+          $sformatf("refill of line 0x%08h asked for sectors %04b, expected %04b", line,
+                    line_read_mask.exists(line) ? line_read_mask[line] : 4'b0000, missing));
+  endtask
+
+  task automatic test_refill_full_queue();
+    int batch [$];
+    int depth;
+    int pinned;
+    int reader;
+    logic [29:0] line;
+
+    measure_queue_depth(depth);
+
+    // Rounds 0 and 1 fill the queue exactly, rounds 2 and 3 leave one allocation waiting beside
+    // the refill. Odd rounds read from the written sector, which is valid but still needs the refill.
+    for (int round = 0; round < 4; round++) begin
+      step($sformatf("refill of a drained line while the die queue is full, round %0d", round));
+      drained_partial_line(line, 2'b00);
+      hold_die_requests(depth + round / 2, batch);
+      reader = free_task();
+      queue_task(reader, 0, {line, round % 2 ? 2'b00 : 2'b01}, 2);
+      tick(200);
+      read_pinned(pinned);
+      check(pinned == depth, $sformatf("%0d lines pinned with the die queue full of %0d requests", pinned, depth));
+      check(!ready_sampled[reader], "read task ready on a line whose refill found the die queue full");
+      release_die_requests(batch);
+      wait_ready(reader);
+      check_refill_mask(line, 4'b1110);
+      execute(reader);
+      quiesce();
+    end
+
+    step("refill with four read tasks waiting on held die requests");
+    drained_partial_line(line, 2'b00);
+    hold_die_requests(4, batch);
+    reader = free_task();
+    queue_task(reader, 0, {line, 2'b01}, 1);
+    tick(50);
+    release_die_requests(batch);
+    wait_ready(reader);
+    check_refill_mask(line, 4'b1110);
+    execute(reader);
+    quiesce();
+    check_registers();
+  endtask
+
+  task automatic test_shared_promise();
+    int singles [$];
+    int sharers [$];
+    int long_task;
+    int writer;
+    int pinned;
+    logic [29:0] line;
+    command_request request;
+    int unsigned beats;
+
+    step("21 promised lines and a read task held in the first of its three pinned lines");
+    for (int i = 0; i < LINES - 3; i++) begin
       singles.push_back(free_task());
       queue_task(singles[$], 0, {fresh_line(), 2'b00}, 1);
     end
@@ -1802,19 +1828,33 @@ module dpe_tb;
     `WAIT_UNTIL(host_rd_beats > beats, 400, "first beat of the long task");
     rd_hold = 1;
 
-    // The executing task may pin the lines ahead of it, up to the prefetch depth
-    status = 0;
-    for (int i = 0; i < 40 && status[13:8] != LINES; i++)
-      read_register(ADDR_STATUS, status);
-    for (int i = 0; i < 3; i++)
-      queue_task(free_task(), 0, {30'(line + i), 2'b00}, 1);
+    // The executing task pins the lines ahead of it up to the prefetch depth, so all 24 are pinned
+    pinned = 0;
+    for (int i = 0; i < 40 && pinned != LINES; i++)
+      read_pinned(pinned);
+    check(pinned == LINES, $sformatf("%0d lines pinned with 21 promises and an executing task at depth 2", pinned));
+
+    step("promises on lines that only the executing task holds are refused");
+    for (int i = 0; i < 3; i++) begin
+      sharers.push_back(free_task());
+      queue_task(sharers[$], 0, {30'(line + i), 2'b00}, 1);
+    end
+    tick(300);
+    foreach (sharers[i])
+      check(!ready_sampled[sharers[i]], $sformatf("task %0d became ready with every entry pinned", sharers[i]));
     rd_hold = 0;
     finish_command(request);
+
+    step("once the executing task is done, promises hold at most 22 lines and a write finds a line");
     quiesce(1);
     check_status();
-    write_task(free_task(), {fresh_line(), 2'b00}, 1);
+    writer = free_task();
+    queue_task(writer, 1, {fresh_line(), 2'b00}, 1);
+    wait_ready(writer);
+    request = push_command(writer, 1);
+    finish_command(request, 2000);
 
-    // A write that found no line hangs the host streams, so a core reset clears the way for the next step
+    // A write that found no line hangs the host streams, so a core reset clears the way
     if (host_busy) begin
       jitter();
       pulse_core_reset();
@@ -1822,17 +1862,241 @@ module dpe_tb;
     end
     run_ready_tasks();
     quiesce();
+    check_registers();
+  endtask
 
-    step("model decision D1: a pinned first line is re-checked before further lines are fetched");
-    write_register(ADDR_CONFIG, 32'h9);
-    singles.delete();
-    for (int i = 0; i < LINES - 2; i++) begin
-      singles.push_back(free_task());
-      queue_task(singles[$], 0, {fresh_line(), 2'b11}, 5);
+  task automatic test_drain_write_race();
+    int batch [$];
+    int depth;
+    int first;
+    int second;
+    logic [29:0] line;
+    command_request request;
+    command_request follower;
+
+    step("a second write to a line commanded 0 to 3 cycles after the first write completes");
+    for (int delay = 0; delay < 4; delay++) begin
+      line = fresh_line();
+      first = free_task();
+      queue_task(first, 1, {line, 2'b00}, 1);
+      second = free_task();
+      queue_task(second, 1, {line, 2'b01}, 1);
+      wait_ready(second);
+      request = push_command(first, 1);
+      if (delay == 0)
+        follower = push_command(second, 1);
+      `WAIT_UNTIL(request.complete, 2000, "first write task");
+      if (delay > 0) begin
+        tick(delay - 1);
+        follower = push_command(second, 1);
+      end
+      finish_command(follower);
+      quiesce();
+      read_task(free_task(), {line, 2'b00}, 2);
     end
-    foreach (singles[i])
-      wait_ready(singles[i], 4000);
-    run_batch(singles);
+
+    measure_queue_depth(depth);
+
+    // The written line waits for room in the die queue to drain. Releasing die_req at each offset
+    // from the second write's command moves the drain start across that write's lookup.
+    for (int offset = -4; offset <= 8; offset++) begin
+      step($sformatf("drain start as die_req is released %0d cycles after a second write's command", offset));
+      line = fresh_line();
+      hold_die_requests(depth, batch);
+      write_task(free_task(), {line, 2'b00}, 1);
+      second = free_task();
+      queue_task(second, 1, {line, offset % 2 ? 2'b01 : 2'b00}, 1);
+      wait_ready(second);
+      if (offset < 0) begin
+        die_req_hold = 0;
+        tick(-offset);
+        request = push_command(second, 1);
+      end else begin
+        request = push_command(second, 1);
+        tick(offset);
+        die_req_hold = 0;
+      end
+      finish_command(request);
+      release_die_requests(batch);
+      quiesce();
+      read_task(free_task(), {line, 2'b00}, 2);
+    end
+    check_registers();
+  endtask
+
+  task automatic test_refill_drain_slot();
+    int batch [$];
+    int depth;
+    int reader;
+    int writer;
+    logic [29:0] line;
+    logic [29:0] staged;
+    command_request request;
+    int unsigned beats;
+
+    step("a refill queued around the last beat of a write that will drain, three requests held");
+    for (int offset = -2; offset <= 3; offset++) begin
+      drained_partial_line(line, 2'b00);
+      hold_die_requests(3, batch);
+      staged = fresh_line();
+      writer = free_task();
+      queue_task(writer, 1, {staged, 2'b00}, 1);
+      wait_ready(writer);
+      beats = host_wr_beats;
+      request = push_command(writer, 1);
+      `WAIT_UNTIL(host_wr_beats >= beats + HOST_BEATS + (offset < 0 ? offset : 0), 2000, "host write beats");
+      if (offset > 0)
+        tick(offset);
+      reader = other_free_task(writer);
+      push_descriptor(reader, 0, {line, 2'b01}, 1);
+      tick(50);
+      die_req_hold = 0;
+      wait_descriptors();
+      finish_command(request);
+      release_die_requests(batch);
+      wait_ready(reader);
+      execute(reader);
+      check_refill_mask(line, 4'b1110);
+      quiesce();
+    end
+
+    measure_queue_depth(depth);
+
+    // The queue is full and the refill retries. One request is let through at each offset from
+    // the last beat of a write whose line then wants to drain, so the refill and the drain start
+    // meet at a single free slot.
+    for (int offset = -3; offset <= 5; offset++) begin
+      step($sformatf("one die queue slot freed %0d cycles after the last beat of a write, with a refill waiting",
+                     offset));
+      drained_partial_line(line, 2'b00);
+      hold_die_requests(depth, batch);
+      reader = free_task();
+      queue_task(reader, 0, {line, 2'b01}, 1);
+      staged = fresh_line();
+      writer = free_task();
+      queue_task(writer, 1, {staged, 2'b00}, 1);
+      wait_ready(writer);
+      beats = host_wr_beats;
+      request = push_command(writer, 1);
+      `WAIT_UNTIL(host_wr_beats >= beats + HOST_BEATS + (offset < 0 ? offset : 0), 2000, "host write beats");
+      if (offset > 0)
+        tick(offset);
+      die_req_credit = 1;
+      tick(100);
+      finish_command(request);
+      release_die_requests(batch);
+      wait_ready(reader);
+      execute(reader);
+      check_refill_mask(line, 4'b1110);
+      quiesce();
+    end
+    check_registers();
+  endtask
+
+  task automatic test_depth_one();
+    int tasks [$];
+    write_register(ADDR_CONFIG, 32'h9);
+
+    step("22 read tasks of two lines at prefetch depth 1 all become ready");
+    for (int i = 0; i < LINES - 2; i++) begin
+      tasks.push_back(free_task());
+      queue_task(tasks[$], 0, {fresh_line(), 2'b11}, 5);
+    end
+    foreach (tasks[i])
+      wait_ready(tasks[i], 4000);
+    run_batch(tasks);
+    quiesce();
+
+    step("26 read tasks of two lines at prefetch depth 1, offered back to back, all run");
+    for (int i = 0; i < LINES + 2; i++) begin
+      tasks.push_back(free_task());
+      push_descriptor(tasks[$], 0, {fresh_line(), 2'b11}, 2);
+    end
+    wait_descriptors();
+    `WAIT_UNTIL(ready_first_lines() != 0, 4000, "a ready task among 26 waiting at prefetch depth 1");
+    run_ready_tasks();
+    check(queued_tasks() == 0, "read tasks at prefetch depth 1 left waiting with none ready");
+    tasks.delete();
+    write_register(ADDR_CONFIG, 32'hA);
+    quiesce();
+    check_registers();
+  endtask
+
+  // Each task number in turn waits in the prefetcher's rotation beside two tasks on either side
+  // whose fills are held, so those four are visited again and again without becoming ready
+  task automatic test_round_robin();
+    step("every task number becomes ready while its neighbours wait on held fills");
+    for (int probe = 0; probe < TASKS; probe++) begin
+      int neighbours [$];
+      int offsets [4] = '{-2, -1, 1, 2};
+      foreach (offsets[i]) begin
+        logic [29:0] line;
+        neighbours.push_back((probe + offsets[i] + TASKS) % TASKS);
+        line = fresh_line();
+        hold_line[line] = 1;
+        queue_task(neighbours[$], 0, {line, 2'b00}, 1);
+      end
+      tick(40);
+      queue_task(probe, 0, {fresh_line(), 2'b00}, 1);
+      wait_ready(probe, 600);
+      foreach (neighbours[i])
+        check(!ready_sampled[neighbours[i]], $sformatf("task %0d ready with its fill held", neighbours[i]));
+      foreach (neighbours[i])
+        release_line(neighbours[i]);
+      execute(probe);
+      run_batch(neighbours);
+    end
+    quiesce();
+    check_registers();
+  endtask
+
+  // Every entry takes a four-sector write into its clean line, and a second write task to the
+  // same line follows as soon as the first completes. The host pauses before some sectors, so a
+  // sector's write lookup meets the previous sector's completion at several offsets.
+  task automatic test_write_hits();
+    logic [29:0] lines [LINES];
+    bit taken [int];
+
+    step("24 new lines take every entry");
+    write_register(ADDR_CONFIG, 32'h0);
+    for (int batch = 0; batch < 3; batch++) begin
+      int readers [$];
+      for (int i = 0; i < 8; i++) begin
+        lines[batch * 8 + i] = fresh_line();
+        readers.push_back(free_task());
+        queue_task(readers[$], 0, {lines[batch * 8 + i], 2'b00}, 1);
+      end
+      run_batch(readers);
+    end
+    foreach (lines[i])
+      taken[entry_of_line(lines[i])] = 1;
+    check(taken.size() == LINES && !taken.exists(NONE), "24 new lines did not take 24 entries");
+
+    step("every entry: two write tasks in a row into its clean line");
+    for (int i = 0; i < LINES; i++) begin
+      int first;
+      int second;
+      command_request request;
+      command_request follower;
+      first = free_task();
+      queue_task(first, 1, {lines[i], 2'b00}, 4);
+      second = free_task();
+      queue_task(second, 1, {lines[i], 2'b01}, 2);
+      wait_ready(second);
+      wr_pause_sector = 1 + i % 3;
+      wr_pause_beat = 0;
+      wr_pause_cycles = i % 5;
+      request = push_command(first, 1);
+      follower = push_command(second, 1);
+      finish_command(request);
+      finish_command(follower);
+      wr_pause_sector = NONE;
+    end
+    quiesce();
+
+    step("every entry: both writes read back from the buffer");
+    for (int i = 0; i < LINES; i++)
+      read_task(free_task(), {lines[i], 2'b00}, 4);
     write_register(ADDR_CONFIG, 32'hA);
     quiesce();
     check_registers();
@@ -1840,10 +2104,96 @@ module dpe_tb;
 
   // Run control
 
+  // Neighbour and traffic settings as at the start of a run
+  task automatic default_settings();
+    host_rd_stall_percent = 0;
+    host_wr_gap_percent = 0;
+    host_wr_last_error_percent = 0;
+    die_req_stall_percent = 0;
+    drain_stall_percent = 0;
+    fill_gap_percent = 0;
+    read_latency_min = 4;
+    read_latency_max = 24;
+    rd_pause_sector = NONE;
+    wr_pause_sector = NONE;
+    drain_hold = 0;
+    die_req_hold = 0;
+    die_req_credit = 0;
+    rd_hold = 0;
+    fill_pause = 0;
+    hold_line.delete();
+    force_stream.delete();
+    duplicate_next_fill = 0;
+    stray_next_partial = 0;
+    cpu_polling = 0;
+    region_lines = 48;
+    write_percent = 35;
+    max_read_sectors = 12;
+    max_write_sectors = 6;
+    queue_depth = 10;
+    reject_traffic = 1;
+  endtask
+
+  // The next test of a run starts from a core reset with the neighbours back at their defaults
+  task automatic next_test();
+    default_settings();
+    `WAIT_UNTIL(cpu_phase == 0 && register_requests.size() == 0, 200, "register port idle between tests");
+    jitter();
+    pulse_core_reset();
+    tick(8);
+  endtask
+
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 35000;
+      "ports": return 29000;
+      "collide": return 30000;
+      "latency": return 50000;
+      "evict": return 243000;
+      "core_reset": return 83000;
+      "fw_reset", "reg_reset": return 20000;
+      "both_resets": return 45000;
+      "backpressure": return 27000;
+      "full": return 45000;
+      "refill_full_queue": return 20000;
+      "shared_promise": return 12000;
+      "drain_write_race": return 40000;
+      "refill_drain_slot": return 40000;
+      "depth_one": return 36000;
+      "round_robin": return 50000;
+      "write_hits": return 50000;
+      default: return 10000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "ports": test_ports();
+      "collide": test_collide();
+      "latency": test_latency();
+      "evict": test_evict();
+      "core_reset": test_core_reset();
+      "fw_reset": test_fw_reset();
+      "reg_reset": test_reg_reset();
+      "both_resets": test_both_resets();
+      "backpressure": test_backpressure();
+      "full": test_full();
+      "refill_full_queue": test_refill_full_queue();
+      "shared_promise": test_shared_promise();
+      "drain_write_race": test_drain_write_race();
+      "refill_drain_slot": test_refill_drain_slot();
+      "depth_one": test_depth_one();
+      "round_robin": test_round_robin();
+      "write_hits": test_write_hits();
+      default: check(0, $sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic finish_run();
     $display("test=%s seed=%0d: %0d checks passed, %0d failed, %0d clk cycles, %0d read and %0d write tasks, %0d hit latencies, %0d read and %0d write sector spans measured",
-             test, seed, passed, failed, cycle, read_tasks_done, write_tasks_done, hit_latency_samples, sector_samples,
-             write_spans);
+             run_name, seed, passed, failed, cycle, read_tasks_done, write_tasks_done, hit_latency_samples,
+             sector_samples, write_spans);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0 && passed > 0)
       $display("BENCH PASS");
@@ -1854,15 +2204,26 @@ module dpe_tb;
 
   initial begin
     longint watchdog_cycles;
+    string tests [$];
+    int mark;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     seed_random(seed);
     initialize();
     region_line = {18'(random_word()), 12'h000};
     fw_offset = real'(1100 + (seed * 5347) % 14000) / 1000.0;
+
+    // A run names one test or several joined by '+'
+    mark = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == "+") begin
+        tests.push_back(run_name.substr(mark, i - 1));
+        mark = i + 1;
+      end
+    test = tests[0];
 
     fork
       forever #(clk_period / 2) clk = ~clk;
@@ -1873,19 +2234,9 @@ module dpe_tb;
     join_none
 
     // A run that outlasts its usual length by half is stuck, so a fault ends it at once
-    case (test)
-      "workload": watchdog_cycles = 35000;
-      "ports": watchdog_cycles = 29000;
-      "collide": watchdog_cycles = 38000;
-      "latency": watchdog_cycles = 50000;
-      "evict": watchdog_cycles = 243000;
-      "core_reset": watchdog_cycles = 83000;
-      "fw_reset", "reg_reset": watchdog_cycles = 20000;
-      "both_resets": watchdog_cycles = 45000;
-      "backpressure": watchdog_cycles = 27000;
-      "full": watchdog_cycles = 66000;
-      default: watchdog_cycles = 10000;
-    endcase
+    watchdog_cycles = 0;
+    foreach (tests[i])
+      watchdog_cycles += test_cycles(tests[i]);
     watchdog_cycles = watchdog_cycles * 3 / 2;
     fork
       begin
@@ -1905,20 +2256,15 @@ module dpe_tb;
     rst_n = 1;
     tick(6);
 
-    case (test)
-      "workload": test_workload();
-      "ports": test_ports();
-      "collide": test_collide();
-      "latency": test_latency();
-      "evict": test_evict();
-      "core_reset": test_core_reset();
-      "fw_reset": test_fw_reset();
-      "reg_reset": test_reg_reset();
-      "both_resets": test_both_resets();
-      "backpressure": test_backpressure();
-      "full": test_full();
-      default: check(0, $sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      longint first_cycle;
+      test = tests[i];
+      if (i > 0)
+        next_test();
+      first_cycle = cycle;
+      run_test(test);
+      $display("test=%s: %0d clk cycles", test, cycle - first_cycle);
+    end
     finish_run();
   end
 
