@@ -1,0 +1,189 @@
+--- a/rtl/dpe.sv
++++ b/rtl/dpe.sv
+@@ -438,6 +438,7 @@
+ 
+   logic [BANKS-1:0][2:0] bank_wr_gnt;
+   logic [BANKS-1:0][2:0] bank_rd_gnt;
++  logic [BANKS-1:0]      bank_host_turn;
+   logic [BANKS*64-1:0]   bank_rdata;
+   logic [BANKS*3-1:0]    bank_rtag;
+ 
+@@ -462,6 +463,7 @@
+       .rd_addr     (rd_addr),
+       .wr_gnt      (bank_wr_gnt[b]),
+       .rd_gnt      (bank_rd_gnt[b]),
++      .host_turn   (bank_host_turn[b]),
+       .rdata       (bank_rdata[b*64 +: 64]),
+       .rtag        (bank_rtag[b*3 +: 3]),
+       .sram_enable (sram_enable),
+@@ -484,7 +486,22 @@
+   // grants
+   // Every requester's grant is worked out again here, from the requests in the banks' fixed
+   // priority, so that it does not travel out to the bank channels and back. The check below
+-  // holds it to the grants of the banks themselves.
++  // holds it to the grants of the banks themselves. Only the banks' turn flags come from the
++  // bank channels, straight from their flops.
++  logic read_turn;
++  logic read_ahead;
++
++  always_comb begin
++    read_turn = 1'b0;
++    for (int b = 0; b < BANKS; b++) begin
++      if (rd_bank[3:0] == 4'(b)) begin
++        read_turn = bank_host_turn[b];
++      end
++    end
++  end
++
++  assign read_ahead = rd_req[0] & read_turn & ~(wr_req[2] & (wr_bank[11:8] == rd_bank[3:0]));
++
+   always_comb begin
+     for (int k = 0; k < 3; k++) begin
+       wr_gnt[k] = wr_req[k];
+@@ -493,13 +510,16 @@
+         if (j < k && wr_req[j] && wr_bank[4*j +: 4] == wr_bank[4*k +: 4]) begin
+           wr_gnt[k] = 1'b0;
+         end
+-        if (wr_req[j] && wr_bank[4*j +: 4] == rd_bank[4*k +: 4]) begin
++        if (wr_req[j] && wr_bank[4*j +: 4] == rd_bank[4*k +: 4] && !(k == 0 && j < 2 && read_turn)) begin
+           rd_gnt[k] = 1'b0;
+         end
+         if (j < k && rd_req[j] && rd_bank[4*j +: 4] == rd_bank[4*k +: 4]) begin
+           rd_gnt[k] = 1'b0;
+         end
+       end
++      if (k < 2 && read_ahead && wr_bank[4*k +: 4] == rd_bank[3:0]) begin
++        wr_gnt[k] = 1'b0;
++      end
+     end
+   end
+ 
+--- a/rtl/dpe_bank.sv
++++ b/rtl/dpe_bank.sv
+@@ -1,8 +1,9 @@
+ // One line-buffer bank: arbiter, address and write-data select, read capture.
+ // Three writers (fill0, fill1, host write) and three readers (host read, drain0, drain1) may ask for
+-// the bank in a cycle, and one is granted in fixed priority with fills first. The SRAM samples the
+-// winner at the next edge, its output is captured one edge later, and a one-hot tag travels with the
+-// access so that the read return knows whose word sits in the capture register.
++// the bank in a cycle, and one is granted in fixed priority with fills first, except that fill writes
++// and host reads take turns when both wait. The SRAM samples the winner at the next edge, its output
++// is captured one edge later, and a one-hot tag travels with the access so that the read return
++// knows whose word sits in the capture register.
+ 
+ module dpe_bank #(
+   parameter int INDEX = 0
+@@ -20,6 +21,7 @@
+ 
+   output logic [2:0]   wr_gnt,
+   output logic [2:0]   rd_gnt,
++  output logic         host_turn,
+   output logic [63:0]  rdata,
+   output logic [2:0]   rtag,
+ 
+@@ -35,6 +37,8 @@
+   logic [2:0] wr_here;
+   logic [2:0] rd_here;
+   logic [2:0] issued_tag;
++  logic [2:0] wr_first;
++  logic       host_first;
+ 
+   // requests for this bank
+   always_comb begin
+@@ -44,26 +48,47 @@
+     end
+   end
+ 
+-  // fixed priority: wr0, wr1, wr2, rd0, rd1, rd2
++  // fixed priority: wr0, wr1, wr2, rd0, rd1, rd2, with rd0 first on its turn
++  // A host write keeps its place, since it never meets a host read.
++  assign host_first = rd_here[0] & host_turn & ~wr_here[2];
++
+   always_comb begin
+-    wr_gnt[0] = wr_here[0];
+-    wr_gnt[1] = wr_here[1] & ~wr_here[0];
+-    wr_gnt[2] = wr_here[2] & ~|wr_here[1:0];
+-    rd_gnt[0] = rd_here[0] & ~|wr_here;
+-    rd_gnt[1] = rd_here[1] & ~|wr_here & ~rd_here[0];
+-    rd_gnt[2] = rd_here[2] & ~|wr_here & ~|rd_here[1:0];
++    wr_first[0] = wr_here[0];
++    wr_first[1] = wr_here[1] & ~wr_here[0];
++    wr_first[2] = wr_here[2] & ~|wr_here[1:0];
++    wr_gnt[0]   = wr_first[0] & ~host_first;
++    wr_gnt[1]   = wr_first[1] & ~host_first;
++    wr_gnt[2]   = wr_first[2];
++    rd_gnt[0]   = rd_here[0] & ~wr_here[2] & (host_turn | ~|wr_here[1:0]);
++    rd_gnt[1]   = rd_here[1] & ~|wr_here & ~rd_here[0];
++    rd_gnt[2]   = rd_here[2] & ~|wr_here & ~|rd_here[1:0];
++  end
++
++  // turn between fill writes and host reads, moved by every grant to either side
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      host_turn <= 1'b0;
++    end else if (wr_gnt[0] || wr_gnt[1]) begin
++      host_turn <= 1'b1;
++    end else if (rd_gnt[0]) begin
++      host_turn <= 1'b0;
++    end
+   end
+ 
+   // macro inputs
+   assign sram_enable = |wr_here | |rd_here;
+-  assign sram_write  = |wr_here;
++  assign sram_write  = |wr_here & ~host_first;
+ 
++  // The write data follow the writers' own order, which a granted read leaves unused, so the
++  // host read's turn stays off the 64-bit select.
+   always_comb begin
+     sram_addr  = 9'd0;
+     sram_wdata = 64'd0;
+     for (int k = 0; k < 3; k++) begin
+       if (wr_gnt[k]) begin
+-        sram_addr  = sram_addr | wr_addr[9*k +: 9];
++        sram_addr = sram_addr | wr_addr[9*k +: 9];
++      end
++      if (wr_first[k]) begin
+         sram_wdata = sram_wdata | wr_data[64*k +: 64];
+       end
+       if (rd_gnt[k]) begin
+--- a/rtl/dpe_directory.sv
++++ b/rtl/dpe_directory.sv
+@@ -132,7 +132,7 @@
+   // A lookup registers its one-hot match and decisions, and its state changes are made from
+   // these registers at the next edge. In that cycle no host write or prefetch lookup and no
+   // drain or refill start is granted, so they all see the changes. A host read lookup still
+-  // goes, and it treats an entry whose refill is being applied as FILLING.
++  // goes, since a refill keeps the valid bits that it reads.
+   logic             res_write;
+   logic             res_pin;
+   logic             res_refill;
+@@ -341,6 +341,8 @@
+   end
+ 
+   // tag compare
++  // A sector hits once it is valid, in FILLING too. Valid bits are set only in an allocated
++  // entry, by a landed fill or a written host sector, so no state flag is needed.
+   logic [LINES-1:0] match;
+   logic [LINES-1:0] readable;
+   logic [LINES-1:0] writable;
+@@ -350,7 +352,7 @@
+     match_entry = 5'd0;
+     for (int e = 0; e < LINES; e++) begin
+       match[e]    = ~is_free[e] & (tag[e] == look_line);
+-      readable[e] = (is_clean[e] | is_staged[e] | is_draining[e]) & valid[e][look_sector] & ~refill_here[e];
++      readable[e] = valid[e][look_sector];
+       writable[e] = (is_clean[e] | is_staged[e]) & ~write_busy[e];
+       if (match[e]) begin
+         match_entry = match_entry | 5'(e);
+--- a/rtl/dpe_regs.sv
++++ b/rtl/dpe_regs.sv
+@@ -34,7 +34,7 @@
+   input  logic        ev_write_last
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h44504531;
++  localparam logic [31:0] ID_VALUE = 32'h44504532;
+ 
+   // word addresses
+   localparam logic [5:0] ADDR_ID          = 6'h00;
