@@ -60,7 +60,7 @@ module dpe_flash_model (
   logic drain_ready_q [2];
   program_record drain_program [2];
   bit drain_offer_checked [2];
-  int fill1_recent_banks [$];
+  int fill_recent_banks [2][$];
 
   logic fill_ready_in [2];
   logic drain_valid_in [2];
@@ -94,6 +94,12 @@ module dpe_flash_model (
   assign drain_sector_in[1] = drain1_sector;
   assign drain_last_in[0] = drain0_last;
   assign drain_last_in[1] = drain1_last;
+
+  function automatic bit fill_conflict(int stream, int bank);
+    if (stream == 1 && fill_stream_bank_last[0][bank] >= cycle - STALL_WINDOW)
+      return 1;
+    return HIT_UNDER_FILL && host_bank_last[bank] >= cycle - STALL_WINDOW;
+  endfunction
 
   function automatic program_record waiting_program(int entry);
     foreach (programs[i])
@@ -186,7 +192,8 @@ module dpe_flash_model (
       end
       for (int d = 0; d < 4; d++)
         die_queue[d].delete();
-      fill1_recent_banks.delete();
+      fill_recent_banks[0].delete();
+      fill_recent_banks[1].delete();
       fill_streams_idle = 1;
     end else begin
 
@@ -275,11 +282,9 @@ module dpe_flash_model (
           fill_bank_last[bank] = cycle;
           fill_any_last = cycle;
           fill_stream_bank_last[k][bank] = cycle;
-          if (k == 1) begin
-            fill1_recent_banks.push_back(bank);
-            if (fill1_recent_banks.size() > RECENT_BEATS)
-              void'(fill1_recent_banks.pop_front());
-          end
+          fill_recent_banks[k].push_back(bank);
+          if (fill_recent_banks[k].size() > RECENT_BEATS)
+            void'(fill_recent_banks[k].pop_front());
           fill_beats_seen[k]++;
           if (fill_first_beat_cycle[k] == NEVER)
             fill_first_beat_cycle[k] = cycle;
@@ -297,21 +302,25 @@ module dpe_flash_model (
           end
         end
 
-      // Fill ready: fill0 always, fill1 only while fill0 writes the bank of a beat that fill1 holds
-      if (ports_live()) begin
-        check(fill0_ready, "fill0_ready low out of reset");
-        if (!fill1_ready) begin
-          bit conflict;
-          conflict = 0;
-          fill1_stalls++;
-          foreach (fill1_recent_banks[i])
-            if (fill_stream_bank_last[0][fill1_recent_banks[i]] >= cycle - STALL_WINDOW)
+      // Fill ready: fill0 always and fill1 only while fill0 writes the bank of a beat that fill1
+      // holds. In dpe_huf either can also fall after losing its bank to a host read.
+      if (ports_live())
+        for (int k = 0; k < 2; k++)
+          if (!fill_ready_in[k]) begin
+            bit conflict;
+            conflict = 0;
+            if (k == 1)
+              fill1_stalls++;
+            foreach (fill_recent_banks[k][i])
+              if (fill_conflict(k, fill_recent_banks[k][i]))
+                conflict = 1;
+            if (fill_current[k] != null && fill_conflict(k, fill_current[k].entry / 2))
               conflict = 1;
-          if (fill_current[1] != null && fill_stream_bank_last[0][fill_current[1].entry / 2] >= cycle - STALL_WINDOW)
-            conflict = 1;
-          check(conflict, "fill1_ready low without a fill0 write to its bank");
-        end
-      end
+            if (HIT_UNDER_FILL)
+              check(conflict, $sformatf("fill%0d_ready low without a fill0 write or host read in its bank", k));
+            else
+              check(conflict, k == 0 ? "fill0_ready low out of reset" : "fill1_ready low without a fill0 write to its bank");
+          end
 
       // Die service, in order for each die
       for (int d = 0; d < 4; d++)

@@ -4,6 +4,10 @@
 
 package dpe_ref_pkg;
 
+  // Stepping under test: 1 for dpe, 2 for dpe_huf (hit under fill)
+  localparam int STEPPING = 1;
+  localparam bit HIT_UNDER_FILL = STEPPING >= 2;
+
   localparam int LINES = 24;
   localparam int BANKS = LINES / 2;
   localparam int TASKS = 32;
@@ -14,7 +18,7 @@ package dpe_ref_pkg;
   localparam longint NEVER = -1000000;
 
   // Register map
-  localparam logic [31:0] ID_VALUE = 32'h44504531;
+  localparam logic [31:0] ID_VALUE = HIT_UNDER_FILL ? 32'h44504532 : 32'h44504531;
   localparam logic [3:0] CONFIG_RESET = 4'hA;
   localparam logic [31:0] STATUS_RESET = 32'h00180000;
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -304,6 +308,7 @@ package dpe_ref_pkg;
   longint fill_stream_bank_last [2][BANKS];
   longint drain_bank_last [BANKS];
   longint program_bank_last [BANKS];
+  longint host_bank_last [BANKS];
   longint host_rd_stall_last = NEVER;
   longint host_wr_gap_last = NEVER;
   longint fill_any_last = NEVER;
@@ -312,6 +317,8 @@ package dpe_ref_pkg;
   int unsigned hit_latency_samples = 0;
   int unsigned sector_cycles_max = 0;
   int unsigned sector_samples = 0;
+  int unsigned fill_span_max = 0;
+  int unsigned fill_span_samples = 0;
 
   function automatic bit bank_quiet(int bank, longint from, bit count_drains);
     if (fill_bank_last[bank] >= from)
@@ -646,6 +653,7 @@ package dpe_ref_pkg;
       fill_stream_bank_last[1][b] = NEVER;
       drain_bank_last[b] = NEVER;
       program_bank_last[b] = NEVER;
+      host_bank_last[b] = NEVER;
     end
     fill_beats_seen[0] = 0;
     fill_beats_seen[1] = 0;
@@ -694,14 +702,19 @@ package dpe_ref_pkg;
     task_ready_seen[t] = 0;
   endfunction
 
-  // A read task may become ready once its first sector has landed or been written, and never
-  // while the line is filling. The ready bit seen at edge at was decided before edge at - 1, and a
-  // line read seen at edge at - 2 or later may come from that same lookup of a clean line.
+  // A read task may become ready once its first sector has landed or been written, and in dpe
+  // never while the line is filling. The ready bit seen at edge at was decided before edge at - 1,
+  // and a line read seen at edge at - 2 or later may come from that same lookup of a clean line.
   function automatic bit first_sector_servable(int t, longint at);
     logic [31:0] block;
     block = task_start[t];
     if (!block_present.exists(block))
       return 0;
+    for (int e = 0; e < LINES; e++)
+      if (HIT_UNDER_FILL && entry_known[e] && entry_line[e] == block[31:2] && entry_fill_pending[e][block[1:0]])
+        return 0;
+    if (HIT_UNDER_FILL)
+      return 1;
     for (int e = 0; e < LINES; e++)
       if (entry_known[e] && entry_line[e] == block[31:2] && entry_fill_issue_cycle[e] <= at - 3
           && (entry_fill_pending[e] != 0 || entry_fill_done_cycle[e] >= at - 1))

@@ -104,6 +104,8 @@ module dpe_sd_model (
       sector_first_cycle = cycle;
       entry = entry_of_line(block[31:2]);
       sector_bank = entry == NONE ? NONE : entry / 2;
+      check(entry == NONE || !entry_fill_pending[entry][block[1:0]],
+            $sformatf("task %0d: block 0x%08h streamed before its fill landed", current_task, block));
       allow_lines(current_task, int'(block[31:2] - start[31:2]) + 1 + prefetch_lines());
     end
 
@@ -113,7 +115,7 @@ module dpe_sd_model (
       line = start[31:2];
       entry = entry_of_line(line);
       if (host_rd_stall_last <= command_cycle && entry != NONE && bank_quiet(entry / 2, command_cycle - 8, 1)
-          && entry_fill_pending[entry] == 0
+          && (HIT_UNDER_FILL || entry_fill_pending[entry] == 0)
           && !(line_read_cycle.exists(line) && line_read_cycle[line] >= task_ready_cycle[current_task])) begin
         int unsigned latency;
         latency = cycle - command_cycle;
@@ -125,11 +127,12 @@ module dpe_sd_model (
       end
     end
 
-    // Last beat of a sector: span of a contention-free hit sector
+    // Last beat of a sector: span of a contention-free hit sector. In dpe_huf the host and a fill
+    // take turns at the bank, so a sector beside a fill must stream in 128 cycles too.
     if (sector_beat == HOST_BEATS - 1) begin
       expected_hits++;
       if (host_rd_stall_last < sector_first_cycle && sector_bank != NONE
-          && bank_quiet(sector_bank, sector_first_cycle - 8, 0)) begin
+          && (HIT_UNDER_FILL || bank_quiet(sector_bank, sector_first_cycle - 8, 0))) begin
         int unsigned span;
         span = cycle - sector_first_cycle + 1;
         check(span == HOST_BEATS, $sformatf("task %0d block 0x%08h: contention-free sector took %0d cycles",
@@ -137,6 +140,11 @@ module dpe_sd_model (
         sector_samples++;
         if (span > sector_cycles_max)
           sector_cycles_max = span;
+        if (fill_bank_last[sector_bank] >= sector_first_cycle) begin
+          fill_span_samples++;
+          if (span > fill_span_max)
+            fill_span_max = span;
+        end
       end
     end
 
@@ -147,6 +155,16 @@ module dpe_sd_model (
     end
     beat++;
     read_target_bank();
+  endfunction
+
+  // Banks of the sector being streamed and of the next one, which the engine reads ahead
+  function automatic void mark_host_banks();
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      int entry;
+      entry = entry_of_line(start[31:2] + (start[1:0] + beat / HOST_BEATS + ahead) / 4);
+      if (entry != NONE)
+        host_bank_last[entry / 2] = cycle;
+    end
   endfunction
 
   // Bank of the next sector the executing read task needs, waiting or streaming
@@ -228,6 +246,7 @@ module dpe_sd_model (
 
         READING: begin
           check(!host_cmd_ready, $sformatf("host_cmd_ready high while read task %0d executes", current_task));
+          mark_host_banks();
           if (host_rd_valid && host_rd_ready) begin
             host_rd_beats++;
             read_beat();
