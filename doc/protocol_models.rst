@@ -7,7 +7,9 @@ writing the directory RTL. There are two models in ``model/``, both checked with
 directory and the flash manager, one message at a time. ``lookup_pipeline.m`` follows the
 directory lookup pipeline cycle by cycle, with its arbitration, its registered state and
 its registered victim. Both models check ownership, data, order and deadlock, and each
-finishes in less than three minutes.
+finishes in less than three minutes. The hit-under-fill stepping adds a third model,
+``bank_turns.m``, and runs the pipeline model again under its hit rule (see Hit-under-fill
+stepping).
 
 The rules they model are those of the specification ("Line protocol" and "Tasks, prefetch
 and pins") and of the interface specification ("Ready map and task execution", "Die
@@ -391,3 +393,134 @@ becomes ready.
 
 Which entry a drain or refill start takes, and which queued task the prefetcher serves
 next, are left open in the models, so every choice is checked.
+
+Hit-under-fill stepping
+-----------------------
+
+The second stepping changes two rules (*Dunstable-DPE specification*, Hit-under-fill
+stepping). A lookup hits on a valid sector of a FILLING line too, and a bank whose fill and
+host read both wait grants the side that it did not grant last. The first is a rule of the
+line protocol, so it goes into the lookup pipeline model as the constant
+``HIT_UNDER_FILL``. The second lives in the bank arbiters, below the directory, which neither
+model clocks, so it gets a small model of its own, ``bank_turns.m``.
+
+Lookup pipeline under the new hit rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``HIT_UNDER_FILL`` set, a host read lookup and the prefetcher's ready check accept a
+valid sector in any state that holds the line, and a line read lands one sector at a time,
+in any order, instead of whole. ``make model`` checks this variant as
+``lookup_pipeline_huf``, from a copy of the model with the constant set. The base variant
+keeps landing whole lines. No rule of the base reads the valid bits of a FILLING line, so
+landing it sector by sector there would only add states. Every property of the base is
+checked unchanged, and the data assertion now also covers hits in FILLING lines.
+
+Bank turns model
+~~~~~~~~~~~~~~~~
+
+``bank_turns.m`` clocks one bank. The host read engine executes a task of both sectors of
+a line that is still filling. Its lookups, result registers, current and next sector, read
+credits, two reads in flight, two-word output queue and output registers follow
+``dpe_host_read`` register by register, with the host always ready. Two fill engines write
+into the same bank through their request registers, as ``dpe_fill`` does. In every cycle
+each fill stream offers a beat or not, and a stream that starts a sector takes a sector of
+the line that no stream has taken yet, or the bank's other entry, whose writes never end. A
+sector's valid bit is set one cycle after its last word is granted, when the landed event
+reaches the directory, and lookups see it from the next cycle on. The arbiter grants as
+``dpe_bank`` does, with the turn rule as the constant ``TURN_RULE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Why it is enough
+   * - Sector
+     - 4 words, 8 host beats
+     - The host read engine has two words of credit, so four words reach its steady rate
+       and the turn after each refused read.
+   * - Line
+     - 2 sectors
+     - The host reads one landed sector while the other is still wanted, and then waits for
+       it or not.
+   * - Fill streams
+     - 2, with any gaps
+     - Both fills and the host can want the bank in one cycle, and a stream can pause at any
+       beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - A host read never reads a word that no fill has written.
+     - Assertion at every granted host read
+   * - A sector is valid only once all its words are written.
+     - Invariant
+   * - Once its first beat has left, a sector leaves a beat every cycle until its last, so
+       8 beats take 8 cycles as 128 take 128 in the block.
+     - Invariant
+   * - The read task completes.
+     - Liveness
+   * - Every sector of the line lands.
+     - Liveness
+
+The model leaves out host writes and drains in the bank. A host write never meets a host
+read, since one task executes at a time, and a drain read takes only the cycles that no fill
+and no host read uses, so it delays neither. It also leaves out a host that holds off
+``host_rd_ready``, the task SRAM and the 7-cycle first hit, the directory's other lookups
+and stray fill beats.
+
+Results of the stepping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both pass. The figures come from ``make model MODEL_THREADS=3 MODEL_NAMES="lookup_pipeline_huf
+bank_turns"``, with rumur 2025.02.02, three threads for the pipeline model and one for the
+bank model, ``cc -O2 -mcx16`` and the limit of 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``lookup_pipeline_huf``
+     - 4,546,211
+     - 21,974,458
+     - 277
+   * - ``bank_turns``
+     - 46,119
+     - 154,169
+     - 3
+
+The pipeline model takes longer than the base's 167 s because it ran on three threads, not
+eight, and its line reads land sector by sector. It stays within the limit, with the
+liveness properties in, so nothing was cut from it. With the constant added, the base
+variant still explores exactly the figures above (4,148,968 states and 19,981,265 rules, in
+250 s on three threads).
+
+Turn rules
+~~~~~~~~~~
+
+The bank model was also run with the other turn rules and with one hit rule removed, each
+from a copy of ``bank_turns.m`` with the constant or the line changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - ``TURN_RULE`` = ``FILL_FIRST``, the base's fill writes first
+     - Fails "no gap inside a sector" after 4,995 states. The fill of the line's second
+       sector holds the host's reads of the first, and the stream stops in mid-sector.
+   * - ``TURN_RULE`` = ``CONTESTED``, a turn only in cycles in which both wait
+     - Passes, 77,715 states.
+   * - The hit without the sector's valid bit
+     - Fails "host read of a word that has not been written" after 15 states.
+
+The rule that turns only in contested cycles passes too, because the host read engine asks
+again in the cycle after a refused read. While the fill and the host both keep asking, every
+cycle is contested, and the two rules grant alike. The case of one slot in three (DR-3 in
+*Dunstable-DPE design review*) needs a host that asks only every other cycle. The stepping
+keeps the rule that turns on every grant, which does not depend on how the host asks.

@@ -1093,6 +1093,19 @@ Size of the change
 ~~~~~~~~~~~~~~~~~~
 
 The change adds one flop to each bank arbiter, twelve in all, on the spare
-flops beside the arbiters, and none in the directory. The spare gates beside
-each arbiter cover its new grant terms, and the directory's change removes
-more gates than it adds.
+flops beside the arbiters, and none in the directory. Counted from the patch, it
+needs about 170 cells before timing repair: about ten in each arbiter, about 25
+in the grant copy of ``dpe``, at most one for each of the 24 directory entries
+and a few in ``dpe_regs`` (run record *huf-synth-1*). The spare gates beside
+each arbiter cover its new grant terms, and the directory's change removes more
+gates than it adds (426 cells fewer in synthesis).
+
+A bank selects its write data by the writers' own order, not by the grants. The
+data are unused when the bank grants a read, and the host read's turn then
+stays off the 64-bit select, which keeps the write data path as short as in
+the base and leaves the select's cells untouched. The changed paths meet
+8.333 ns at the slow corner with over 4 ns left for wires (same run). Two new
+dependencies cross the floorplan: the fill grants wait for the host read's
+request from the middle band, and the turn flags go from the bank channels to
+the grant copy. The cells of the grant copy and of ``dpe_regs`` lie outside
+the directory and the arbiters, so the ECO touches them too.

@@ -8,6 +8,10 @@
 --
 -- The promise cap reads a pinned count registered a cycle late. That is safe only because the
 -- prefetcher makes at most one lookup in any five cycles, which the model assumes.
+--
+-- HIT_UNDER_FILL selects the second stepping's hit rule, under which a lookup hits on a valid
+-- sector in FILLING too. Its line reads then land one sector at a time, while the base's land
+-- whole, because no base lookup tells a partly landed line from one that has not landed.
 
 const
   ENTRY_COUNT : 2;
@@ -20,6 +24,7 @@ const
   QUEUE_SLOTS : 1;
   PROMISE_LIMIT : ENTRY_COUNT - 1;
   PREFETCH_SPACING : 5;
+  HIT_UNDER_FILL : false;
   STALE : 0;
   CURRENT : 1;
 
@@ -344,6 +349,12 @@ end;
 
 -- Lookups, on the registered state
 
+function served (e : entry_id) : boolean;
+begin
+  return HIT_UNDER_FILL
+       | entries[e].state = CLEAN | entries[e].state = STAGED | entries[e].state = DRAINING;
+end;
+
 procedure read_lookup ();
 var
   line : line_id;
@@ -354,9 +365,7 @@ begin
   s := current_sector(exec_task);
   hit := false;
   for e : entry_id do
-    if holds(e, line)
-       & (entries[e].state = CLEAN | entries[e].state = STAGED | entries[e].state = DRAINING)
-       & entries[e].valid[s] then
+    if holds(e, line) & served(e) & entries[e].valid[s] then
       assert entries[e].data[s] = CURRENT "host read returned stale data";
       read_state := READ_STREAM;
       read_entry := e;
@@ -449,7 +458,7 @@ begin
     tasks[t].lines_fetched := tasks[t].lines_fetched + 1;
   endif;
   if found & line = tasks[t].lines[0] & tasks[t].status = QUEUED then
-    if (seen = CLEAN | seen = STAGED | seen = DRAINING)
+    if (HIT_UNDER_FILL | seen = CLEAN | seen = STAGED | seen = DRAINING)
        & entries[hit].valid[tasks[t].first_sector] then
       tasks[t].ready := true;
     endif;
@@ -821,7 +830,7 @@ begin
 end;
 
 rule "die fills line"
-  die_busy & die_request.kind = LINE_READ
+  !HIT_UNDER_FILL & die_busy & die_request.kind = LINE_READ
 ==>
 begin
   if program_pending(die_request.line) then
@@ -845,6 +854,39 @@ begin
   end;
   die_busy := false;
   undefine die_request;
+end;
+
+ruleset s : sector_id do
+  rule "die fills sector"
+    HIT_UNDER_FILL & die_busy & die_request.kind = LINE_READ & die_request.mask[s]
+  ==>
+  var
+    landed : boolean;
+  begin
+    if program_pending(die_request.line) then
+      error "line read reached the die before a program of the same line";
+    endif;
+    alias entry : entries[die_request.entry] do
+      if !(entry.state = FILLING & entry.tag = die_request.line & entry.wanted[s]) then
+        error "fill sector for an entry that does not want it";
+      endif;
+      entry.valid[s] := true;
+      entry.data[s] := flash[die_request.line][s];
+      entry.wanted[s] := false;
+      die_request.mask[s] := false;
+      landed := !any_set(die_request.mask);
+      if landed then
+        if any_set(entry.wanted) then
+          error "line left FILLING with sectors still wanted";
+        endif;
+        entry.state := CLEAN;
+      endif;
+    end;
+    if landed then
+      die_busy := false;
+      undefine die_request;
+    endif;
+  end;
 end;
 
 ruleset e : entry_id do
