@@ -63,7 +63,7 @@ $(VIEWS_OUT)/dpe.gds: $(VIEWS_INPUT)/6_final.gds | $(VIEWS_OUT)
 # Sign-off's extraction, one file a corner. The flow's own 6_final.spef is one corner only.
 $(VIEWS_OUT)/dpe_%.spef: $(VIEWS_ODB) | $(VIEWS_OUT)
 	test $(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef -nt $(VIEWS_ODB) \
-	  || { echo "$(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef is missing or older than $(VIEWS_ODB)"; exit 1; }
+	  || { echo "$(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef is missing or older than $(VIEWS_ODB): run the revision's sign-off first"; exit 1; }
 	cp $(VIEWS_PARASITICS)/$(VIEWS_CORNER_$*).spef $@
 
 VIEWS_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
