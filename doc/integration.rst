@@ -404,9 +404,9 @@ Hand-off views
 ``make views`` builds the views of the base revision into ``build/dpe/views``
 and those of ``dpe_huf`` into ``build/dpe/views_huf``. Each is taken from the
 stepping's final database and from the extraction of its own sign-off run
-(``build/signoff/dpe`` and ``build/signoff/dpe_huf``). A SPEF that is older
-than the database, or that leaves a loaded net without parasitics, stops the
-build.
+(``build/signoff/dpe`` and ``build/signoff/dpe_huf``), so the stepping's
+sign-off must have run on the same database first. A SPEF that is older than
+the database, or that leaves a loaded net without parasitics, stops the build.
 
 .. list-table::
    :header-rows: 1
