@@ -492,7 +492,7 @@ bank model, ``cc -O2 -mcx16`` and the limit of 300 s.
    * - ``bank_turns``
      - 46,119
      - 154,169
-     - 3
+     - 2
 
 The pipeline model takes longer than the base's 167 s because it ran on three threads, not
 eight, and its line reads land sector by sector. It stays within the limit, with the
@@ -503,8 +503,9 @@ variant still explores exactly the figures above (4,148,968 states and 19,981,26
 Turn rules
 ~~~~~~~~~~
 
-The bank model was also run with the other turn rules and with one hit rule removed, each
-from a copy of ``bank_turns.m`` with the constant or the line changed.
+The bank model was also run on one thread with the other turn rules and with the valid bit
+left out of the hit, each from a copy of ``bank_turns.m`` with the constant or the line
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +513,7 @@ from a copy of ``bank_turns.m`` with the constant or the line changed.
    * - Variant
      - Result
    * - ``TURN_RULE`` = ``FILL_FIRST``, the base's fill writes first
-     - Fails "no gap inside a sector" after 4,995 states. The fill of the line's second
+     - Fails "no gap inside a sector" after 5,343 states. The fill of the line's second
        sector holds the host's reads of the first, and the stream stops in mid-sector.
    * - ``TURN_RULE`` = ``CONTESTED``, a turn only in cycles in which both wait
      - Passes, 77,715 states.

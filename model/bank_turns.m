@@ -20,7 +20,6 @@ type
   block_id : 0 .. SECTORS;
   fill_id : 0 .. 1;
   count_2 : 0 .. 2;
-  beat_count : 0 .. 2 * WORDS;
 
   fill_record : record
     req : boolean;
@@ -80,7 +79,6 @@ var
 
   -- host port, for the properties
   in_sector : boolean;
-  sectors_out : block_id;
 
 function host_request () : boolean;
 var
@@ -219,7 +217,6 @@ begin
   if host_rd_valid then
     if host_rd_last then
       in_sector := false;
-      sectors_out := sectors_out + 1;
     else
       in_sector := true;
     endif;
@@ -413,7 +410,6 @@ begin
   host_rd_last := false;
   out_task_end := false;
   in_sector := false;
-  sectors_out := 0;
 end;
 
 -- Data
