@@ -1047,6 +1047,11 @@ same holds for a fill into the other entry of the bank. The first read of a
 hit under fill goes at once when the fill had the bank last, which is the
 usual case while the line fills, and one cycle later otherwise.
 
+Both rules are model-checked (*Dunstable-DPE protocol models*, Hit-under-fill
+stepping). The lookup pipeline model keeps every property under the new hit
+rule, and a cycle model of one bank shows a sector of a filling line leaving
+without a gap under the turns and with one under the base's fill-first order.
+
 Requests on a filling line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
