@@ -1962,14 +1962,22 @@ module dpe_tb;
 
     measure_queue_depth(depth);
 
-    // The queue is full and the refill retries. One request is let through at each offset from
-    // the last beat of a write whose line then wants to drain, so the refill and the drain start
-    // meet at a single free slot.
-    for (int offset = -3; offset <= 5; offset++) begin
-      step($sformatf("one die queue slot freed %0d cycles after the last beat of a write, with a refill waiting",
-                     offset));
+    // One read task at prefetch depth 7 that wants a line more than the queue holds keeps it
+    // full, so the prefetcher looks up every few cycles, for that task's next line or for the
+    // refill of a drained line. One request is let through at each offset from the last beat of
+    // a write whose line then wants to drain, so the drain start meets those lookups at a single
+    // free slot.
+    write_register(ADDR_CONFIG, 32'hF);
+    for (int round = 0; round < 14; round++) begin
+      int filler;
+      int offset;
+      offset = round % 7 - 3;
+      step($sformatf("one die queue slot freed %0d cycles after the last beat of a write, lookups waiting", offset));
       drained_partial_line(line, 2'b00);
-      hold_die_requests(depth, batch);
+      die_req_hold = 1;
+      filler = free_task();
+      queue_task(filler, 0, {fresh_line(), 2'b11}, 4 * (depth - 1) + 2);
+      tick(150);
       reader = free_task();
       queue_task(reader, 0, {line, 2'b01}, 1);
       staged = fresh_line();
@@ -1983,13 +1991,17 @@ module dpe_tb;
         tick(offset);
       die_req_credit = 1;
       tick(100);
+      die_req_hold = 0;
+      die_req_credit = 0;
       finish_command(request);
-      release_die_requests(batch);
       wait_ready(reader);
       execute(reader);
       check_refill_mask(line, 4'b1110);
+      wait_ready(filler);
+      execute(filler);
       quiesce();
     end
+    write_register(ADDR_CONFIG, 32'hA);
     check_registers();
   endtask
 
@@ -2158,7 +2170,7 @@ module dpe_tb;
       "refill_full_queue": return 20000;
       "shared_promise": return 12000;
       "drain_write_race": return 40000;
-      "refill_drain_slot": return 40000;
+      "refill_drain_slot": return 90000;
       "depth_one": return 36000;
       "round_robin": return 50000;
       "write_hits": return 50000;
