@@ -54,9 +54,12 @@ against the same rules as the first floorplan.
      - moderate
      - When both wait, the bank grants the side that was not granted in the
        previous cycle, updated on every grant.
-     - The hit-under-fill revision's bench run, which streams a sector from a
-       filling line and measures ``sector_cycles`` at 128. It is not built
-       yet.
+     - Test fill_stream of the ``dpe_huf`` bench, in its collide run, which
+       streams a sector from each of eight filling lines while the rest of
+       the line fills into the bank and measures ``sector_cycles`` at 128,
+       with at least 61 fill beats into the bank during each sector. The
+       test alternation holds the same with a fill into the bank's other
+       entry.
    * - DR-4
      - A core reset alone in the middle of a fill let an old die read return
        after the reset into a reallocated line, or block the fill stream, and
@@ -259,9 +262,12 @@ against the same rules as the first floorplan.
      - The same as DR-17. A drain or refill start never shares its cycle with
        an allocation or another refill.
      - The lookup pipeline model, and bench test refill_drain_slot, which
-       lets exactly one request out of a full die queue at 9 offsets around
-       the last beat of a write, while the refill of a drained line retries,
-       and checks that no request is lost.
+       lets exactly one request out of a full die queue at 7 offsets around
+       the last beat of a write, twice, while a refill and an allocation
+       retry, and checks that no request is lost. With the rule removed from
+       a scratch copy of the RTL that test still passed, while
+       drain_write_race failed, so the double push has not been seen at the
+       ports (*Dunstable-DPE verification*, Protocol model cases).
    * - DR-19
      - The order of the prefetcher's work for a queued task was open. If it
        fetched further lines before checking the first one, then with a depth

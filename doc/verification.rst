@@ -136,9 +136,9 @@ with the neighbour models back at their defaults, and each prints its own
 length in cycles. Sign-off allows twelve runs, so the newer tests share runs
 with older ones of the same kind. A watchdog fails a run that lasts half again
 as many cycles as its tests normally take, so a run that hangs under a mutant
-ends soon. Line addresses are drawn at random
-over the whole address space, so that every tag bit of the directory toggles,
-and the seed also moves the phase of ``fw_clk``.
+ends soon. Line addresses are drawn at random over the whole address space, so
+that every tag bit of the directory toggles, and the seed also moves the phase
+of ``fw_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +291,52 @@ held.
    * - ``refill_drain_slot``
      - DR-18
      - A refill queued from 2 cycles before to 3 after the last beat of a
-       write that will drain, with three requests held. Then, with the queue
-       full and the refill of a drained line retrying, exactly one request is
-       let through from 3 cycles before to 5 after the last beat of a write to
-       another line, so the drain start and the refill meet at one free slot.
-       No request may be lost, the refill must ask for sectors 1 to 3, and
-       both lines' data are checked.
+       write that will drain, with three requests held. Then 14 rounds at
+       prefetch depth 7, in which one read task of seven lines holds the
+       queue full and still wants a line, and the refill of a drained line
+       retries beside it. Exactly one request is let through from 3 cycles
+       before to 3 after the last beat of a write to another line, so the
+       drain start meets those lookups at one free slot. No request may be
+       lost, the refill must ask for sectors 1 to 3, and every line's data
+       are checked.
    * - ``depth_one``
      - DR-19
      - At prefetch depth 1, 22 five-sector reads of two lines each must all
        become ready, then 26 two-sector reads of two lines offered back to
        back must all run.
 
-All five pass on the base RTL.
+All five pass on the base RTL. To see that they can fail, the rules that the
+models replaced were put back one at a time in a scratch copy of the RTL
+(never in ``rtl/``), and the tests were run on it with sign-off's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule put back
+     - Result
+   * - A refill needs no room in the die queue (DR-14)
+     - ``refill_full_queue`` fails at the directory's ``a_push_space``
+       assertion, while it holds the queue full.
+   * - A promise is refused only for an entry not yet pinned (DR-16)
+     - ``shared_promise`` fails three ways: a task on the executing task's
+       line becomes ready with all 24 entries pinned, 24 lines stay pinned
+       once no task executes, and the write then finds no line within 2000
+       cycles.
+   * - A drain or refill start shares its cycle with host write and
+       prefetch lookups (DR-17, DR-18)
+     - ``drain_write_race`` fails with die_req released 2 cycles after the
+       second write's command: the program leaves while the host writes the
+       line, and host write beats are taken while it drains. The first part,
+       with the second command 0 to 3 cycles after the first write, passed
+       before that. ``refill_drain_slot`` passed (70,909 cycles).
+
+The last row is a weakness of ``refill_drain_slot``. A double push needs a
+prefetch lookup in the very cycle in which the slot opens, and the ports set
+neither the prefetcher's phase nor the cycle of its lookups, so the rounds
+only give that cycle a chance. DR-18's fix is the same rule as DR-17's, and
+``drain_write_race`` fails when it is missing, but no bench test has shown the
+double push itself. The lookup pipeline model remains its proof.
 
 Figures
 -------
@@ -336,6 +369,132 @@ the PDK's behavioral ones, built with ``FUNCTIONAL`` defined::
 ``+trace_from=N +trace_to=M`` prints every port transfer between those clk
 cycles. The twelve runs together take about 6.3 s of CPU time
 (``rtl_simulation_s`` of sign-off's bench check).
+
+Hit-under-fill stepping
+-----------------------
+
+The bench of ``dpe_huf`` is this bench with ``eco/dpe_huf_tb.patch`` applied,
+which ``make huf-src`` does on a copy beside the patched RTL, and its runs are
+those of ``design_huf.json``. The patch sets ``STEPPING`` to 2 in
+``dpe_ref_pkg``, lets the flash model send one sector of a line first and hold
+the others (``lead_sector``, ``hold_rest``), and adds five tests, which run
+after ``collide`` in one run. The reference model follows ``STEPPING``
+wherever *Dunstable-DPE interface*, Hit-under-fill stepping, differs from the
+base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - ``dpe``
+     - ``dpe_huf``
+   * - ``ID``
+     - 0x44504531
+     - 0x44504532
+   * - A read task's ready bit may rise
+     - once its first sector is in the buffer and no line read of its line
+       has sectors outstanding
+     - once its first sector is in the buffer and that sector is not
+       outstanding
+   * - ``fill0_ready``, ``fill1_ready`` low
+     - ``fill0`` never, ``fill1`` only after ``fill0`` wrote a bank of a
+       beat that it holds
+     - also after a host read of that bank, that is a bank of the executing
+       task's current or next sector within the last 6 cycles
+   * - Hit latency of 7 cycles checked
+     - for a line that is not filling, with no fill, drain or program in its
+       bank from 8 cycles before the command
+     - also for a landed sector of a filling line, under the same condition
+   * - Sector span of 128 cycles checked
+     - with no fill beat in the bank from 8 cycles before the first beat
+     - for every sector with the host ready throughout, fill or not
+
+In both steppings no sector may stream while its line read still has it
+outstanding.
+
+Every base run holds for ``dpe_huf`` and passes on the patched RTL, so none
+was dropped. The base checks of a fill beside a host read only ask that the
+two meet in one bank (``collide``) and that ``fill1_ready`` falls only for a
+reason, so they hold under turns as well as under fill priority. What changes
+in them is what they exercise: in ``dpe_huf`` read tasks become ready before
+their lines have filled, so every run with read traffic also streams sectors
+beside fills, and those spans are held to 128 cycles too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - What it does and shows
+   * - ``fill_stream``
+     - DR-3. Eight one-sector reads, each of a new line whose sector comes
+       first while its other three are held. The task must be ready while its
+       line still fills. The other sectors are released at the command, so
+       they fill into the bank while the host streams. The sector must take
+       128 cycles, and at least 61 fill beats must enter the bank during it
+       (one every other cycle, less the two beats that a fill engine's edge
+       buffer can hold). Prints ``FIGURE sector_cycles`` over the sectors
+       streamed beside a fill.
+   * - ``landed_hit``
+     - A hit on the landed sector of a filling line, with the rest of the line
+       held and earlier fills finished, must be measured as contention-free
+       and take 7 cycles, for each sector offset. With the rest of the line
+       released at the command it must take 7 or 8 cycles.
+   * - ``unlanded_read``
+     - A two-sector read from the landed sector streams it, then waits for the
+       next sector, which is held for 100 to 200 cycles. ``host_rd_valid``
+       must stay low and no beat may be taken until the sector lands, and the
+       stream then goes on in order. In four more rounds the next sector is
+       released while the first one streams.
+   * - ``alternation``
+     - Two lines in one bank. The host reads two sectors of the clean one
+       while the other fills, on ``fill0`` alone and then on both streams.
+       Each sector must take 128 cycles, at least 125 fill beats must enter
+       the bank during the two sectors, and some fill beat must have waited
+       for a host read.
+   * - ``fill_reset``
+     - A core reset while a sector streams beside its line's fill, at four
+       points of the sector. The registers must read their reset values, and
+       a new read of the same line must issue a new line read and return
+       flash data.
+
+The ``collide+fill_stream+landed_hit+unlanded_read+alternation+fill_reset``
+run passes on the patched RTL, with ``FIGURE sector_cycles 128`` from
+``fill_stream``, the longest span of every sector in the run that streamed
+beside a fill into its bank, the eight of ``fill_stream`` among them. Sign-off takes
+``sector_cycles`` from the workload run, which printed 128, and
+``hit_latency_cycles`` 7, on the same RTL. No test of the stepping fails, so
+there is no miss to list.
+
+The bench does not check that the bank turns start with the fill after a core
+reset, since the first contested cycle after a reset is not visible at the
+ports apart from a one-cycle difference in the first hit's latency, which the
+interface allows either way.
+
+Sign-off's mutant check on the patched RTL and bench caught 28 of 30 mutants
+over all modules and 17 of 20 in control logic. Four of the five survivors
+are the base's, with the reasons given under Not checked (the two SRAM
+wrappers' read enables, the host write engine's word ready, and
+``write_here[9]`` in the directory's dirty update). The fifth is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port shows it
+   * - The host write term of ``read_ahead`` in the grant copy of ``dpe``
+       held at 1, so a host read goes ahead on its turn even when a host
+       write asks for the same bank
+     - A host write and a host read never ask for a bank in the same cycle,
+       because one task executes at a time. A write task completes at the
+       bank grant of its last word, before ``host_cmd_ready`` rises again, and
+       the read engine asks for its first bank read only after the next
+       command and its lookup, 3 edges after the command. The read engine's last bank
+       read comes before its task's last beat, and a write task's first bank
+       write comes after its command, its lookup and the first two host
+       beats. The term only keeps the host write's grant as in the base.
 
 Not checked
 -----------
