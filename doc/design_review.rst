@@ -262,7 +262,7 @@ against the same rules as the first floorplan.
      - The same as DR-17. A drain or refill start never shares its cycle with
        an allocation or another refill.
      - The lookup pipeline model, and bench test refill_drain_slot, which
-       lets exactly one request out of a full die queue at 7 offsets around
+       lets exactly one request out of a full die queue at 8 offsets around
        the last beat of a write, twice, while a refill and an allocation
        retry, and checks that no request is lost. With the rule removed from
        a scratch copy of the RTL that test still passed, while

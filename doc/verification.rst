@@ -291,14 +291,16 @@ held.
    * - ``refill_drain_slot``
      - DR-18
      - A refill queued from 2 cycles before to 3 after the last beat of a
-       write that will drain, with three requests held. Then 14 rounds at
+       write that will drain, with three requests held. Then 16 rounds at
        prefetch depth 7, in which one read task of seven lines holds the
        queue full and still wants a line, and the refill of a drained line
        retries beside it. Exactly one request is let through from 3 cycles
-       before to 3 after the last beat of a write to another line, so the
-       drain start meets those lookups at one free slot. No request may be
-       lost, the refill must ask for sectors 1 to 3, and every line's data
-       are checked.
+       before to 4 after the last beat of a write to another line, so the
+       drain start meets those lookups at one free slot. The refill must
+       ask for sectors 1 to 3 and land, the write must be programmed, and
+       ``STATUS`` must count exactly one pinned line more than the long
+       task's lines read, so a lost line read of that task shows. A core
+       reset then ends each round.
    * - ``depth_one``
      - DR-19
      - At prefetch depth 1, 22 five-sector reads of two lines each must all
@@ -329,7 +331,8 @@ models replaced were put back one at a time in a scratch copy of the RTL
        second write's command: the program leaves while the host writes the
        line, and host write beats are taken while it drains. The first part,
        with the second command 0 to 3 cycles after the first write, passed
-       before that. ``refill_drain_slot`` passed (70,909 cycles).
+       before that. ``refill_drain_slot`` passed, also in a version of 32
+       rounds (87,433 cycles).
 
 The last row is a weakness of ``refill_drain_slot``. A double push needs a
 prefetch lookup in the very cycle in which the slot opens, and the ports set
@@ -367,8 +370,8 @@ the PDK's behavioral ones, built with ``FUNCTIONAL`` defined::
     build/tb/obj/Vdpe_tb +test=collide +period_ns=8.333
 
 ``+trace_from=N +trace_to=M`` prints every port transfer between those clk
-cycles. The twelve runs together take about 6.3 s of CPU time
-(``rtl_simulation_s`` of sign-off's bench check).
+cycles. The twelve runs together take about 6 s of CPU time
+(``rtl_simulation_s`` of sign-off's bench check, 5.7 s).
 
 Hit-under-fill stepping
 -----------------------

@@ -98,7 +98,7 @@
        if (host_rd_stall_last <= command_cycle && entry != NONE && bank_quiet(entry / 2, command_cycle - 8, 1)
 --- a/tb/dpe_tb.sv
 +++ b/tb/dpe_tb.sv
-@@ -2114,6 +2114,197 @@
+@@ -2128,6 +2128,197 @@
      check_registers();
    endtask
  
@@ -296,7 +296,7 @@
    // Run control
  
    // Neighbour and traffic settings as at the start of a run
-@@ -2134,6 +2325,8 @@
+@@ -2148,6 +2339,8 @@
      rd_hold = 0;
      fill_pause = 0;
      hold_line.delete();
@@ -305,7 +305,7 @@
      force_stream.delete();
      duplicate_next_fill = 0;
      stray_next_partial = 0;
-@@ -2174,6 +2367,11 @@
+@@ -2188,6 +2381,11 @@
        "depth_one": return 36000;
        "round_robin": return 50000;
        "write_hits": return 50000;
@@ -317,7 +317,7 @@
        default: return 10000;
      endcase
    endfunction
-@@ -2198,6 +2396,11 @@
+@@ -2212,6 +2410,11 @@
        "depth_one": test_depth_one();
        "round_robin": test_round_robin();
        "write_hits": test_write_hits();

@@ -1966,17 +1966,22 @@ module dpe_tb;
     // full, so the prefetcher looks up every few cycles, for that task's next line or for the
     // refill of a drained line. One request is let through at each offset from the last beat of
     // a write whose line then wants to drain, so the drain start meets those lookups at a single
-    // free slot.
-    write_register(ADDR_CONFIG, 32'hF);
-    for (int round = 0; round < 14; round++) begin
+    // free slot. A lost request shows as a refill that never lands, a write never programmed, or
+    // a pinned line of the long task that was never read. A core reset then clears the long task.
+    for (int round = 0; round < 16; round++) begin
       int filler;
       int offset;
-      offset = round % 7 - 3;
+      int pinned;
+      int filler_reads;
+      logic [29:0] filler_line;
+      offset = round % 8 - 3;
       step($sformatf("one die queue slot freed %0d cycles after the last beat of a write, lookups waiting", offset));
+      write_register(ADDR_CONFIG, 32'hF);
       drained_partial_line(line, 2'b00);
       die_req_hold = 1;
+      filler_line = fresh_line();
       filler = free_task();
-      queue_task(filler, 0, {fresh_line(), 2'b11}, 4 * (depth - 1) + 2);
+      queue_task(filler, 0, {filler_line, 2'b11}, 4 * (depth - 1) + 2);
       tick(150);
       reader = free_task();
       queue_task(reader, 0, {line, 2'b01}, 1);
@@ -1995,13 +2000,22 @@ module dpe_tb;
       die_req_credit = 0;
       finish_command(request);
       wait_ready(reader);
-      execute(reader);
       check_refill_mask(line, 4'b1110);
-      wait_ready(filler);
-      execute(filler);
-      quiesce();
+      quiesce(1);
+      check(host_data_programmed(), "host data left unprogrammed after a contested die queue slot");
+      filler_reads = 0;
+      for (int i = 0; i <= depth; i++)
+        if (line_read_count.exists(30'(filler_line + i)))
+          filler_reads++;
+      read_pinned(pinned);
+      check(pinned == filler_reads + 1, $sformatf("%0d lines pinned, %0d read for the long task and one refilled",
+                                                  pinned, filler_reads));
+      execute(reader);
+      `WAIT_UNTIL(cpu_phase == 0 && register_requests.size() == 0, 200, "register port idle");
+      jitter();
+      pulse_core_reset();
+      tick(8);
     end
-    write_register(ADDR_CONFIG, 32'hA);
     check_registers();
   endtask
 
@@ -2170,7 +2184,7 @@ module dpe_tb;
       "refill_full_queue": return 20000;
       "shared_promise": return 12000;
       "drain_write_race": return 40000;
-      "refill_drain_slot": return 90000;
+      "refill_drain_slot": return 55000;
       "depth_one": return 36000;
       "round_robin": return 50000;
       "write_hits": return 50000;
