@@ -253,7 +253,8 @@ size. Three of them need the die queue full. With ``die_req_ready`` held low,
 the bench queues ten one-sector reads of new lines and reads ``STATUS``. An
 allocation that finds no room takes no pin, so the pinned count is the number
 of requests that the block holds, which the tests then use as the queue depth
-(6 in every run so far, the four-entry queue and its two-entry edge buffer).
+(6 in every run so far on either stepping, the four-entry queue and its
+two-entry edge buffer).
 ``die_req_credit`` lets a given number of requests through while the port is
 held.
 
@@ -333,6 +334,10 @@ models replaced were put back one at a time in a scratch copy of the RTL
        with the second command 0 to 3 cycles after the first write, passed
        before that. ``refill_drain_slot`` passed, also in a version of 32
        rounds (87,433 cycles).
+   * - The prefetcher fetches a queued task's further lines before it checks
+       the first one (DR-19)
+     - ``depth_one`` fails: the 22 tasks at depth 1 stay not ready, each
+       reported after 4000 cycles.
 
 The last row is a weakness of ``refill_drain_slot``. A double push needs a
 prefetch lookup in the very cycle in which the slot opens, and the ports set
