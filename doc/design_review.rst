@@ -262,12 +262,13 @@ against the same rules as the first floorplan.
      - The same as DR-17. A drain or refill start never shares its cycle with
        an allocation or another refill.
      - The lookup pipeline model, and bench test refill_drain_slot, which
-       lets exactly one request out of a full die queue at 8 offsets around
-       the last beat of a write, twice, while a refill and an allocation
-       retry, and checks that no request is lost. With the rule removed from
-       a scratch copy of the RTL that test still passed, while
-       drain_write_race failed, so the double push has not been seen at the
-       ports (*Dunstable-DPE verification*, Protocol model cases).
+       lets exactly one request out of a full die queue around the last beat
+       of a write while a refill and an allocation retry, and while the
+       executing task asks for its next lines beside a waiting drain, and
+       checks that no request is lost. With the rule removed from a scratch
+       copy of the RTL, its last part fails on a lost allocation, while the
+       refill beside the drain start of the model's trace has not been met
+       at the ports (*Dunstable-DPE verification*, Protocol model cases).
    * - DR-19
      - The order of the prefetcher's work for a queued task was open. If it
        fetched further lines before checking the first one, then with a depth

@@ -292,7 +292,7 @@ held.
    * - ``refill_drain_slot``
      - DR-18
      - A refill queued from 2 cycles before to 3 after the last beat of a
-       write that will drain, with three requests held. Then 16 rounds at
+       write that will drain, with three requests held. Then 8 rounds at
        prefetch depth 7, in which one read task of seven lines holds the
        queue full and still wants a line, and the refill of a drained line
        retries beside it. Exactly one request is let through from 3 cycles
@@ -301,7 +301,12 @@ held.
        ask for sectors 1 to 3 and land, the write must be programmed, and
        ``STATUS`` must count exactly one pinned line more than the long
        task's lines read, so a lost line read of that task shows. A core
-       reset then ends each round.
+       reset then ends each round. Last, 10 rounds in which a 16-sector
+       read executes, held by the host in its first line, with prefetch
+       switched from off to depth 7, so that it asks for its next lines
+       every few cycles while the queue is full and a written line waits
+       to drain. One request is let through at a different cycle of those
+       lookups in each round, and the task must then complete.
    * - ``depth_one``
      - DR-19
      - At prefetch depth 1, 22 five-sector reads of two lines each must all
@@ -332,19 +337,23 @@ models replaced were put back one at a time in a scratch copy of the RTL
        second write's command: the program leaves while the host writes the
        line, and host write beats are taken while it drains. The first part,
        with the second command 0 to 3 cycles after the first write, passed
-       before that. ``refill_drain_slot`` passed, also in a version of 32
+       before that. ``refill_drain_slot`` fails in the third round of its
+       last part: an allocation of the executing task shares the drain
+       start's cycle, its line read is lost, and the task does not complete
+       within 6000 cycles. Its earlier parts passed, also in a version of 32
        rounds (87,433 cycles).
    * - The prefetcher fetches a queued task's further lines before it checks
        the first one (DR-19)
      - ``depth_one`` fails: the 22 tasks at depth 1 stay not ready, each
        reported after 4000 cycles.
 
-The last row is a weakness of ``refill_drain_slot``. A double push needs a
-prefetch lookup in the very cycle in which the slot opens, and the ports set
-neither the prefetcher's phase nor the cycle of its lookups, so the rounds
-only give that cycle a chance. DR-18's fix is the same rule as DR-17's, and
-``drain_write_race`` fails when it is missing, but no bench test has shown the
-double push itself. The lookup pipeline model remains its proof.
+A double push needs a prefetch lookup in the very cycle in which the slot
+opens, and the ports set neither the prefetcher's phase nor the cycle of its
+lookups. The rounds with a queued task's lookups, which come only every eight
+cycles or so, did not meet that cycle, so the model's own trace (a refill
+beside the drain start) has not been seen to fail at the ports. The executing
+task's lookups come every few cycles, and the last part meets the cycle with
+an allocation, which the same rule covers.
 
 Figures
 -------
@@ -376,7 +385,7 @@ the PDK's behavioral ones, built with ``FUNCTIONAL`` defined::
 
 ``+trace_from=N +trace_to=M`` prints every port transfer between those clk
 cycles. The twelve runs together take about 6 s of CPU time
-(``rtl_simulation_s`` of sign-off's bench check, 5.7 s).
+(``rtl_simulation_s`` of sign-off's bench check, 6.1 s).
 
 Hit-under-fill stepping
 -----------------------

@@ -59,7 +59,7 @@
    localparam bit HIT_UNDER_FILL = STEPPING >= 2;
  
    localparam int LINES = 24;
-@@ -331,6 +331,9 @@
+@@ -341,6 +341,9 @@
    // Overlaps seen by the bench, for the collision runs
    int unsigned fill_host_overlaps = 0;
    int unsigned fill1_stalls = 0;
@@ -69,7 +69,7 @@
    int unsigned drain_host_overlaps = 0;
    int host_read_bank = NONE;
  
-@@ -379,6 +382,8 @@
+@@ -389,6 +392,8 @@
    bit hold_line [logic [29:0]];
    int force_stream [logic [29:0]];
    bit duplicate_next_fill = 0;
@@ -78,7 +78,7 @@
    bit stray_next_partial = 0;
    bit fill_streams_idle = 1;
    int unsigned fill_beats_seen [2];
-@@ -401,6 +406,7 @@
+@@ -411,6 +416,7 @@
      int beats = FLASH_BEATS;
      bit stray = 0;
      int pre_gap = 0;
@@ -88,7 +88,7 @@
  
 --- a/tb/dpe_sd_model.sv
 +++ b/tb/dpe_sd_model.sv
-@@ -112,6 +112,7 @@
+@@ -113,6 +113,7 @@
      // First beat of the task: latency of a contention-free hit
      if (beat == 0) begin
        logic [29:0] line;
@@ -98,7 +98,7 @@
        if (host_rd_stall_last <= command_cycle && entry != NONE && bank_quiet(entry / 2, command_cycle - 8, 1)
 --- a/tb/dpe_tb.sv
 +++ b/tb/dpe_tb.sv
-@@ -2128,6 +2128,197 @@
+@@ -2163,6 +2163,197 @@
      check_registers();
    endtask
  
@@ -296,7 +296,7 @@
    // Run control
  
    // Neighbour and traffic settings as at the start of a run
-@@ -2148,6 +2339,8 @@
+@@ -2183,6 +2374,8 @@
      rd_hold = 0;
      fill_pause = 0;
      hold_line.delete();
@@ -305,7 +305,7 @@
      force_stream.delete();
      duplicate_next_fill = 0;
      stray_next_partial = 0;
-@@ -2188,6 +2381,11 @@
+@@ -2223,6 +2416,11 @@
        "depth_one": return 36000;
        "round_robin": return 50000;
        "write_hits": return 50000;
@@ -317,7 +317,7 @@
        default: return 10000;
      endcase
    endfunction
-@@ -2212,6 +2410,11 @@
+@@ -2247,6 +2445,11 @@
        "depth_one": test_depth_one();
        "round_robin": test_round_robin();
        "write_hits": test_write_hits();

@@ -203,6 +203,16 @@ package dpe_ref_pkg;
       line_allowed[task_start[t][31:2] + index] = 1;
   endfunction
 
+  // A change of CONFIG lets each waiting read task fetch to its new depth, and the executing one
+  // to the new depth beyond the line the host is in
+  int exec_line_index = 0;
+
+  function automatic void depth_changed();
+    for (int t = 0; t < TASKS; t++)
+      if (task_queued[t] && !task_write[t])
+        allow_lines(t, (task_executing[t] ? exec_line_index + 1 : 0) + prefetch_lines());
+  endfunction
+
   // Buffer entries as seen on die_req and the fill and drain streams
   bit entry_known [LINES];
   logic [29:0] entry_line [LINES];
@@ -585,8 +595,10 @@ package dpe_ref_pkg;
 
     // A write lands unless a core reset has begun since it was issued
     if (access.write && !access.err && !core_fall_between(start, $realtime)) begin
-      if (access.address[7:2] == 6'h01)
+      if (access.address[7:2] == 6'h01) begin
         config_value = access.wdata[3:0];
+        depth_changed();
+      end
       if (access.address[7:2] == 6'h10)
         clear_counters();
     end
@@ -691,6 +703,7 @@ package dpe_ref_pkg;
     end
     task_executing[t] = 1;
     task_accept_cycle[t] = at;
+    exec_line_index = 0;
     if (!write)
       allow_lines(t, 1 + prefetch_lines());
     return 1;

@@ -106,7 +106,8 @@ module dpe_sd_model (
       sector_bank = entry == NONE ? NONE : entry / 2;
       check(entry == NONE || !entry_fill_pending[entry][block[1:0]],
             $sformatf("task %0d: block 0x%08h streamed before its fill landed", current_task, block));
-      allow_lines(current_task, int'(block[31:2] - start[31:2]) + 1 + prefetch_lines());
+      exec_line_index = int'(block[31:2] - start[31:2]);
+      allow_lines(current_task, exec_line_index + 1 + prefetch_lines());
     end
 
     // First beat of the task: latency of a contention-free hit

@@ -1968,7 +1968,7 @@ module dpe_tb;
     // a write whose line then wants to drain, so the drain start meets those lookups at a single
     // free slot. A lost request shows as a refill that never lands, a write never programmed, or
     // a pinned line of the long task that was never read. A core reset then clears the long task.
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int filler;
       int offset;
       int pinned;
@@ -2015,6 +2015,41 @@ module dpe_tb;
       jitter();
       pulse_core_reset();
       tick(8);
+    end
+
+    // The executing task asks for its next lines every few cycles. It starts with prefetch off,
+    // so it holds only its first line, and is held there by the host while the queue is full and
+    // a written line waits to drain. Prefetch then goes to depth 7, and one request is let
+    // through at a different cycle of those lookups in each round. An allocation that shares the
+    // drain start's cycle and loses its line read leaves the task waiting for that line for ever.
+    for (int round = 0; round < 10; round++) begin
+      int batch [$];
+      int long_task;
+      int unsigned first_beats;
+      command_request reading;
+      step($sformatf("one die queue slot freed while the executing task asks for lines and a write waits to drain, round %0d",
+                     round));
+      write_register(ADDR_CONFIG, 32'h0);
+      long_task = free_task();
+      queue_task(long_task, 0, {fresh_line(), 2'b00}, 16);
+      wait_ready(long_task);
+      hold_die_requests(depth, batch);
+      staged = fresh_line();
+      write_task(free_task(), {staged, 2'b00}, 1);
+      first_beats = host_rd_beats;
+      reading = push_command(long_task, 0);
+      `WAIT_UNTIL(host_rd_beats > first_beats, 400, "first beat of the executing task");
+      rd_hold = 1;
+      write_register(ADDR_CONFIG, 32'hF);
+      tick(10 + round);
+      die_req_credit = 1;
+      tick(60);
+      rd_hold = 0;
+      die_req_hold = 0;
+      die_req_credit = 0;
+      finish_command(reading, 6000);
+      run_batch(batch);
+      quiesce();
     end
     check_registers();
   endtask
@@ -2184,7 +2219,7 @@ module dpe_tb;
       "refill_full_queue": return 20000;
       "shared_promise": return 12000;
       "drain_write_race": return 40000;
-      "refill_drain_slot": return 55000;
+      "refill_drain_slot": return 85000;
       "depth_one": return 36000;
       "round_robin": return 50000;
       "write_hits": return 50000;
