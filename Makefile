@@ -8,8 +8,10 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk
+include flow/huf_ci.mk
 
-.PHONY: all unit sim ci ci-function ci-flow early signoff lock
+.PHONY: all unit sim ci ci-function ci-flow early signoff signoff-huf lock
 
 all: place
 
@@ -33,10 +35,22 @@ early:
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of the final layout, then the project's own checks, each run whatever the other
-# gives. Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+# Whole sign-off of both levels, dpe and then dpe_huf from dpe's final database, each followed by
+# the project's own checks, each run whatever the others give. Add SIGNOFF_ARGS=--record to renew
+# runs/signoff.csv.
 signoff: | $(DPE_FINAL)/6_final.gds
 	@status=0; \
 	signoff run signoff/dpe.toml -j $(SIGNOFF_CORES) --out build/signoff/dpe $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-fails check-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-huf || status=1; \
+	exit $$status
+
+# The second stepping: its layout, sign-off on its own configuration, and the checks on its
+# final database and sign-off's extraction of it
+signoff-huf: | $(HUF_RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory huf-src || status=1; \
+	signoff run signoff/dpe_huf.toml -j $(SIGNOFF_CORES) --out build/signoff/dpe_huf $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks DPE_FINAL=$(HUF_RESULTS) \
+	  SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/dpe_huf/parasitics CHECKS_WORK=$(CURDIR)/build/checks/huf || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route route-resume finish eco rc-fit congestion check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place cts grt route route-resume finish eco huf rc-fit congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -81,6 +81,10 @@ finish: | $(DPE_RESULTS)/5_route.odb
 ECO_CORES = 12
 # The ECO's extraction is sign-off's own, so its hold repair keeps only a small margin.
 ECO_HOLD_MARGIN = 0.02
+# The ECO's router runs a few passes at a time, and then routes the nets in what violations
+# remain again (flow/route_eco.tcl).
+ECO_ROUTE_ROUNDS = 4
+ECO_ROUTE_PASSES = 12
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
 
@@ -95,10 +99,54 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=5_4_routed.odb \
-	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	$(call eco_pass,eco,5_4_routed.odb,)
+	$(ORFS) FLOW_VARIANT=eco DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# One pass of the ECO in flow variant $(1) on database $(2) with the patch script $(3): the
+# extraction (skipped for a patch), the changes and a first route, further routes each in a
+# session of its own while violations remain, then fill into 5_route.odb.
+define eco_pass
+	$(if $(3),,$(ORFS) FLOW_VARIANT=$(1) DPE_EXTRACT_INPUT=$(2) DPE_EXTRACT_NAME=5_4_eco_before \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before)
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) \
+	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	round=1; \
+	while [ -s $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_eco_$${round}_drc.rpt ] && [ $$round -lt $(ECO_ROUTE_ROUNDS) ]; do \
+	  round=$$((round + 1)); \
+	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) DPE_ECO_ROUND=$$round \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_round$$round || exit 1; \
+	done; \
+	$(ORFS) FLOW_VARIANT=$(1) DPE_ECO_ROUND=$$round run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish
+endef
+
+# Hit-under-fill stepping dpe_huf, as a functional ECO on dpe's final database in the flow variant
+# huf: the gate-level patch (flow/huf_edit.tcl) with only its nets routed again, then a repair
+# pass on its own extraction as for the base, fill and GDS. The patched RTL's synthesis
+# (make huf-synth, eco/eco.mk) lands in the same folder and is kept.
+HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
+
+$(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
+	$(MAKE) --no-print-directory huf
+
+huf: | $(DPE_FINAL)/6_final.gds
+	test -f $(HUF_RESULTS)/1_2_yosys.v || $(MAKE) --no-print-directory huf-synth
+	rm -rf $(DPE_WORK)/logs/ihp-sg13g2/dpe/huf $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf
+	find $(HUF_RESULTS) -maxdepth 1 -name '[56]_*' -delete
+	cp $(addprefix $(DPE_FINAL)/,1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc) $(HUF_RESULTS)/
+	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
+	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
+	mv $(HUF_RESULTS)/5_route.odb $(HUF_RESULTS)/5_4_patched.odb
+	mkdir -p $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch
+	mv $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/5_4_* $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch/
+	$(call eco_pass,huf,5_4_patched.odb,)
+	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(ORFS) FLOW_VARIANT=huf do-finish
+	$(ORFS) FLOW_VARIANT=huf do-gds
 
 # flow/rc.tcl from the final DEF and the extraction of the last make signoff; RC_RUN names the
 # run in its header. Its inputs change the flow from the clock tree on.

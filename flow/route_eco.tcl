@@ -1,155 +1,153 @@
-# Timing ECO on the routed database
-# Setup and hold are repaired on parasitics extracted from the routed wires. Unchanged cells stay
-# where they are, the global route is renewed for the nets whose pins changed or whose cells were
-# resized or moved, and the detailed router routes the design again from the guides. Reads
-# DPE_ECO_INPUT (a routed database in the results folder) and writes 5_route.odb and 5_route.sdc.
+# ECO on the routed database
+# Reads DPE_ECO_INPUT (a routed database in the results folder) and writes 5_4_eco_1.odb, routed
+# once, with its router's report; flow/eco_reroute.tcl then routes what violations remain and
+# flow/eco_finish.tcl fills and writes 5_route.odb. DPE_ECO_EDIT names a script sourced before
+# the repairs (the functional patch of a later stepping); without it the ECO repairs antennas,
+# slew, capacitance, setup and hold on the extracted wires. Unchanged cells keep their places
+# and wires, and only the nets that the changes touch, or that cross a changed cell, are routed
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DPE_ECO_INPUT) 5_1_grt.sdc
+load_design $::env(DPE_ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Layer parasitics fitted to sign-off's extraction (flow/rc.tcl)
 source [file join $::env(DPE_FLOW) rc.tcl]
+source [file join $::env(DPE_FLOW) fastroute.tcl]
+source [file join $::env(DPE_FLOW) eco_common.tcl]
 set block [ord::get_db_block]
 
-proc dpe_extract { name } {
-  if { ![info exists ::dpe_extraction_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set ::dpe_extraction_corner X
+# SRAMs closed to the global route below Metal5
+# The macros' Metal4 is power stripes and obstructions with gaps of 0.26 um, yet the global
+# router counts none of its Metal4 tracks as blocked over them. The detailed router then has to
+# take such a wire round the macro, which a kept wire beside it can prevent: on run route-10's
+# ECO trials a buffered broadcast net stayed shorted to the SRAM supplies over bank 5 through
+# three rounds. The edge band, where the pins are, stays open.
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  file delete $::env(DESIGN_NAME).totCap
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set box [$inst getBBox]
+  set region [list [expr {[$box xMin] / double($units) + 8}] [expr {[$box yMin] / double($units) + 8}] \
+    [expr {[$box xMax] / double($units) - 8}] [expr {[$box yMax] / double($units) - 8}]]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
 }
 
-proc dpe_report { label } {
-  puts "ECO $label:"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout
-}
-
-# Every signal net's pins, and every instance's cell and place, before the repair
-proc dpe_snapshot { block } {
-  set snapshot [dict create]
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-    lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
-    dict set snapshot net [$net getName] [lsort $pins]
-  }
-  foreach inst [$block getInsts] {
-    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
-
-dpe_extract 5_4_route_eco_before
-dpe_report "before repair, extracted"
 set before [dpe_snapshot $block]
-
 remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
-repair_timing_helper
 
-# Only new and resized cells move in legalization: the others are locked around it, so that the
-# wires on them stay valid.
+# Antennas on the detailed routes
+# Diodes go beside the gates of each net over the rule, with every other cell locked, and those
+# nets are routed again with the others below.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name]
-       && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName] } {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
+set violations [check_antennas]
+utl::info FLW 983 "ECO: $violations nets over the antenna rule before the changes."
+if { $violations } {
+  repair_antennas -diode_only -ratio_margin 10
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 
-# Nets whose pins changed, and nets on new, resized or moved cells, are routed again
-set after [dpe_snapshot $block]
-set touched [dict create]
-dict for {name pins} [dict get $after net] {
-  if { ![dict exists $before net $name] || [dict get $before net $name] ne $pins } {
-    dict set touched $name 1
-  }
-}
-set changed_insts 0
-dict for {name shape} [dict get $after inst] {
-  if { [dict exists $before inst $name] && [dict get $before inst $name] eq $shape } {
-    continue
-  }
-  incr changed_insts
-  foreach term [[$block findInst $name] getITerms] {
+# Antenna diodes count as loads against the fanout limit of 8, which sign-off does not count, so
+# they are taken off their nets for the repairs and put back on the same nets after. They go
+# before the parasitics are read, since the resizer stops on nets changed since then (EST-0104).
+set diodes {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_antennanp [[$inst getMaster] getName]] } {
+    set term [$inst findITerm A]
     set net [$term getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set touched [$net getName] 1
+    if { $net ne "NULL" } {
+      lappend diodes $term [$net getName]
+      $term disconnect
     }
   }
 }
-utl::info FLW 980 "ECO: $changed_insts new, resized or moved instances, [dict size $touched] touched nets."
 
-# The touched nets' wires are removed, and so are those of every net on an SRAM pin or a port:
-# the detailed router reads its own off-grid pin-access jogs there back as non-orthogonal wires
-# and stops (DRT-1010, run route-9's ECO: all 91 such errors, on 90 nets, were on those nets). The
-# router routes them again from the guides, which the incremental global route renews for the
-# touched nets. DPE_ECO_REROUTE = all removes every wire instead (commit 2b08b09's ECO).
+# The functional patch of a later stepping goes in here too
+set patched [expr {[info exists ::env(DPE_ECO_EDIT)] && $::env(DPE_ECO_EDIT) ne ""}]
+if { $patched } {
+  source $::env(DPE_ECO_EDIT)
+}
+
+# Unchanged nets keep their extracted parasitics. The resizer estimates the nets that it changes
+# from placement: with global-route parasitics it stopped on routes that miss a pin, which a
+# global route of the routed database gives on a few nets (RSZ-0074, EST-0026).
+estimate_parasitics -placement
+if { !$patched } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance, then setup and hold at both corners. A patched run leaves them to the
+# repair pass that follows it on its own extraction, since its changed nets have no extracted
+# wires.
+if { !$patched } {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
+  dpe_report "after the repairs, on the extraction and placement estimates"
+}
+foreach {term name} $diodes {
+  $term connect [$block findNet $name]
+}
+
+dpe_legalize $block $before
+
+# Guides
+# The routed database holds the guides of the last detailed route, which follow each net's
+# wires. A net that is only in the way of a change is routed again along them: from a new global
+# route, 2,562 such nets took detours and setup fell from -0.22 to -0.54 ns at slow (run
+# route-11's first ECO). Only the nets whose pins changed take the guides of a new global route
+# of the whole design.
+set guides_file $::env(RESULTS_DIR)/5_4_eco_guides.txt
+set changed_file $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt
+dpe_save_guides $block $guides_file
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set after [dpe_snapshot $block]
+set touched [dpe_touched $block $before $after]
+utl::info FLW 980 "ECO: [dict size $touched] touched nets."
+dpe_save_guides $block $changed_file $touched
+set changed [dict keys $touched]
+dpe_add_covering $block $before $after touched 1
+set old_guides [dpe_read_guides $guides_file]
+
+# Route the touched nets again
+# In a new session the detailed router takes every net that has guides as one to route, and on
+# top of the kept wires its first pass climbed past 900,000 violations (run route-10's ECO
+# trials). The untouched nets therefore lose their guides and keep their wires, and the touched
+# nets lose their wires.
+set kept 0
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+  if { [$net isSpecial] } {
     continue
   }
-  if { [llength [$net getBTerms]] } {
-    dict set touched [$net getName] 1
-    continue
-  }
-  foreach term [$net getITerms] {
-    if { [[[$term getInst] getMaster] isBlock] } {
-      dict set touched [$net getName] 1
-      break
+  set name [$net getName]
+  if { [dict exists $touched $name] } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
+    if { $name ni $changed && [dict exists $old_guides $name] } {
+      dpe_restore_guides $block $net [dict get $old_guides $name]
+    }
+  } else {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr kept
   }
 }
-set reroute_all [expr {[info exists ::env(DPE_ECO_REROUTE)] && $::env(DPE_ECO_REROUTE) eq "all"}]
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  if { $reroute_all || [dict exists $touched [$net getName]] } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 981 "ECO: wires removed from $rerouted nets."
+utl::info FLW 981 "ECO round 1: [dict size $touched] nets routed again, $kept keep their wires."
+dpe_detailed_route 1
 
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-# Antennas are only checked, as after the detailed route (route_post.tcl).
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets."
-}
-
-dpe_extract 5_4_route_eco_after
-dpe_report "after repair and routing, extracted"
-
-# New nets apart from instance names, as after detailed routing
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] ne "NULL" } {
-    $net rename [$net getName]_net
-  }
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_1.odb

@@ -11,7 +11,7 @@ SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/dpe/parasitics
 # First database of a list that exists, in the final layout's folder and then in the flow's, or nothing
 latest = $(firstword $(wildcard $(addprefix $(DPE_FINAL)/,$(1)) $(addprefix $(DPE_RESULTS)/,$(1))))
 
-.PHONY: checks check-reset check-scan check-clock clock-estimate check-layout check-cases
+.PHONY: checks check-reset check-scan check-clock clock-estimate check-layout check-cases antenna-strict
 
 checks: check-reset check-scan check-clock check-layout
 
@@ -91,3 +91,16 @@ check-cases:
 	  LAYOUT_DATABASE=$(CASES_WORK)/unplaced.odb $(CHECK_OPENROAD) scripts/layout_rules.tcl); \
 	[ $$failed -eq 0 ] && echo "check-cases: PASS: every check fails on its case for the expected reason" \
 	  || { echo "check-cases: FAIL: $$failed checks did not fail as expected"; exit 1; }
+
+# The kit's antenna deck, made stricter so that it no longer passes a net through the driver that
+# only a higher metal joins, on the final GDS. It runs once for the record (runs/), not in
+# make signoff: on a GDS of this size it takes over half an hour. The deck is written into the
+# build folder from the kit's own.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+antenna-strict: | $(DPE_FINAL)/6_final.gds
+	mkdir -p $(CHECKS_WORK)/antenna_strict
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_WORK)/antenna_strict/strict.drc
+	klayout -b -r $(CHECKS_WORK)/antenna_strict/strict.drc -rd input=$(DPE_FINAL)/6_final.gds -rd topcell=dpe \
+	  -rd report=$(CHECKS_WORK)/antenna_strict/antenna.lyrdb > $(CHECKS_WORK)/antenna_strict/klayout.log 2>&1
+	python3 scripts/antenna_summary.py $(CHECKS_WORK)/antenna_strict/antenna.lyrdb $(DPE_FINAL)/6_final.def

@@ -47,7 +47,7 @@ if { ![info exists ::env(CLOCK_SCENE)] } {
   # Scenes
   # Each mode and corner runs in an openroad session of its own, so that every arrival and
   # slew that a session reads belongs to one corner and one set of constraints.
-  set work $root/build/checks/clock_tree/[file rootname [file tail $database]]
+  set work $root/build/checks/clock_tree/[file tail [file dirname $database]]_[file rootname [file tail $database]]
   file mkdir $work
   set corners {}
   dict for {corner library} $cell_corners {

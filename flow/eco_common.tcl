@@ -1,0 +1,195 @@
+# Procedures of the ECO on the routed database (route_eco.tcl, eco_reroute.tcl, eco_finish.tcl)
+
+proc dpe_report { label } {
+  puts "ECO $label:"
+  foreach corner $::env(CORNERS) {
+    set scene [get_scenes $corner]
+    utl::info FLW 982 [format "%s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Every signal net's pins, and every instance's cell and place
+proc dpe_snapshot { block } {
+  set snapshot [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
+    dict set snapshot net [$net getName] [lsort $pins]
+  }
+  foreach inst [$block getInsts] {
+    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Nets whose pins changed, and nets on new, resized or moved cells
+proc dpe_touched { block before after } {
+  set touched [dict create]
+  dict for {name pins} [dict get $after net] {
+    if { ![dict exists $before net $name] || [dict get $before net $name] ne $pins } {
+      dict set touched $name 1
+    }
+  }
+  dict for {name shape} [dict get $after inst] {
+    if { [dict exists $before inst $name] && [dict get $before inst $name] eq $shape } {
+      continue
+    }
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return $touched
+}
+
+# Legalize new and resized cells only: the others are locked around it, so that their wires
+# stay valid.
+proc dpe_legalize { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name]
+         && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose kept wires pass through any of the boxes (x1 y1 x2 y2 in database units), read
+# from a DEF of the current layout by flow/eco_neighbours.py
+proc dpe_nets_through { boxes label } {
+  set def $::env(RESULTS_DIR)/5_4_eco_${label}.def
+  set list $::env(RESULTS_DIR)/5_4_eco_${label}.boxes
+  write_def $def
+  set output [open $list w]
+  foreach box $boxes {
+    puts $output $box
+  }
+  close $output
+  set names [exec python3 [file join $::env(DPE_FLOW) eco_neighbours.py] $def $list]
+  file delete $def $list
+  return [split [string trim $names] "\n"]
+}
+
+# Nets whose kept wires cross a new, resized or moved cell on Metal1 or Metal2 are routed again
+# too, so that the cell's pins can be reached
+proc dpe_add_covering { block before after touched_name label } {
+  upvar 1 $touched_name touched
+  set boxes {}
+  dict for {name shape} [dict get $after inst] {
+    if { [dict exists $before inst $name] && [dict get $before inst $name] eq $shape } {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] Metal1,Metal2]
+  }
+  set added 0
+  foreach name [dpe_nets_through $boxes $label] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name] } {
+      dict set touched $name 1
+      incr added
+    }
+  }
+  utl::info FLW 987 "ECO: $added more nets cross the [llength $boxes] new or changed cells."
+}
+
+# Guides of every net, or of the nets named in a dictionary, a line each: net, layer, via layer
+# and box
+proc dpe_save_guides { block file {only {}} } {
+  set output [open $file w]
+  foreach net [$block getNets] {
+    if { [llength $only] && ![dict exists $only [$net getName]] } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      set via_name [expr {$via eq "NULL" ? "-" : [$via getName]}]
+      puts $output [list [$net getName] [[$guide getLayer] getName] $via_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  close $output
+}
+
+# Saved guides by net; a later file replaces the guides of the nets that it holds
+proc dpe_read_guides { args } {
+  set guides [dict create]
+  foreach file $args {
+    set replaced [dict create]
+    set input [open $file]
+    while { [gets $input line] >= 0 } {
+      set name [lindex $line 0]
+      if { ![dict exists $replaced $name] } {
+        dict set replaced $name 1
+        dict unset guides $name
+      }
+      dict lappend guides $name [lrange $line 1 end]
+    }
+    close $input
+  }
+  return $guides
+}
+
+proc dpe_restore_guides { block net guides } {
+  set tech [ord::get_db_tech]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via x1 y1 x2 y2
+    set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+
+# Violations of the detailed router's report, their nets and their boxes widened by 1 um
+proc dpe_violation_nets { report } {
+  set nets {}
+  set boxes {}
+  set count 0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $report]
+  while { [gets $channel line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2] } {
+      lappend boxes [list [expr {round(($x1 - 1) * $units)}] [expr {round(($y1 - 1) * $units)}] \
+        [expr {round(($x2 + 1) * $units)}] [expr {round(($y2 + 1) * $units)}]]
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [string match net:* $source] } {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $channel
+  if { $count != [llength $boxes] } {
+    error "ECO: $count violations but [llength $boxes] boxes read from $report."
+  }
+  return [list $count [lsort -unique $nets] $boxes]
+}
+
+proc dpe_detailed_route { round } {
+  set report $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
+  detailed_route -droute_end_iter $::env(DPE_ECO_ROUTE_PASSES) -output_drc $report -verbose 1
+  lassign [dpe_violation_nets $report] count nets
+  utl::info FLW 984 "ECO round $round: $count violations on [llength $nets] nets."
+}

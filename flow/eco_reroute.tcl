@@ -1,0 +1,48 @@
+# Another round of the ECO's detailed route
+# Reads 5_4_eco_N.odb of round N = DPE_ECO_ROUND - 1 and its router's report, and writes
+# 5_4_eco_ROUND.odb. The router cannot move a kept wire, so every net in a remaining violation,
+# and every net whose kept wire passes through one, is routed again from its saved guides, and
+# the other nets keep their wires. Each round runs in a session of its own, since a second
+# detailed route in one session took the nets of the first one up again (70 violations after
+# eight passes where 16 had been left, run route-10's ECO trials).
+source $::env(SCRIPTS_DIR)/load.tcl
+set round $::env(DPE_ECO_ROUND)
+set last [expr {$round - 1}]
+load_design 5_4_eco_$last.odb 5_route.sdc
+source [file join $::env(DPE_FLOW) eco_common.tcl]
+set block [ord::get_db_block]
+
+lassign [dpe_violation_nets $::env(REPORTS_DIR)/5_4_eco_${last}_drc.rpt] count nets boxes
+set again [dict create]
+foreach name [concat $nets [dpe_nets_through $boxes $round]] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && ![$net isSpecial] } {
+    dict set again $name 1
+  }
+}
+utl::info FLW 986 "ECO round $round: $count violations left, [dict size $again] nets routed again."
+
+set saved [dpe_read_guides $::env(RESULTS_DIR)/5_4_eco_guides.txt $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $again $name] } {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { ![dict exists $saved $name] } {
+    utl::warn FLW 988 "ECO round $round: no saved guides for net $name."
+    continue
+  }
+  dpe_restore_guides $block $net [dict get $saved $name]
+}
+dpe_detailed_route $round
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
