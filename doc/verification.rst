@@ -479,8 +479,8 @@ beside fills, and those spans are held to 128 cycles too.
 The ``collide+fill_stream+landed_hit+unlanded_read+alternation+fill_reset``
 run passes on the patched RTL, with ``FIGURE sector_cycles 128`` from
 ``fill_stream``, the longest span of every sector in the run that streamed
-beside a fill into its bank, the eight of ``fill_stream`` among them. Sign-off takes
-``sector_cycles`` from the workload run, which printed 128, and
+beside a fill into its bank, the eight of ``fill_stream`` among them.
+Sign-off takes ``sector_cycles`` from the workload run, which printed 128, and
 ``hit_latency_cycles`` 7, on the same RTL. No test of the stepping fails, so
 there is no miss to list.
 
@@ -506,12 +506,13 @@ wrappers' read enables, the host write engine's word ready, and
        write asks for the same bank
      - A host write and a host read never ask for a bank in the same cycle,
        because one task executes at a time. A write task completes at the
-       bank grant of its last word, before ``host_cmd_ready`` rises again, and
-       the read engine asks for its first bank read only after the next
-       command and its lookup, 3 edges after the command. The read engine's last bank
-       read comes before its task's last beat, and a write task's first bank
-       write comes after its command, its lookup and the first two host
-       beats. The term only keeps the host write's grant as in the base.
+       bank grant of its last word, before ``host_cmd_ready`` rises again,
+       and the read engine asks for its first bank read only after the next
+       command and its lookup, 3 edges after the command. The read engine's
+       last bank read comes before its task's last beat, and a write task's
+       first bank write comes after its command, its lookup and the first
+       two host beats. The term only keeps the host write's grant as in the
+       base.
 
 Not checked
 -----------
