@@ -191,14 +191,24 @@ about 25 (the 12-way select of the turn flags, the host write's bank compare and
 grants), the directory at most one change per entry (24) and ``u_regs`` a few for the two ID
 bits. That is about 170 cells before timing repair, against the limit of 400.
 
-Unit testbenches
-----------------
+Testbenches
+-----------
 
 ``tests/unit/run.sh`` on the patched copy passes every bench except two, both only on the
 ``ID`` value, which is 0x44504532 in this stepping: ``tb_dpe_regs`` (62 checks of ``ID``
 fail, 6,729 pass) and ``tb_dpe_smoke`` (its ``ID register`` check). ``tb_dpe_bank`` passes
 unchanged, because each of its contested cases has the host write asking too, which keeps the
-base order. No bench case yet contests a fill and a host read alone.
+base order. No unit bench case contests a fill and a host read alone.
+
+The stepping's own bench (``make huf-src`` with ``eco/dpe_huf_tb.patch`` of commit 9df93a4,
+built with Verilator as the verification plan gives) passes all twelve runs of
+``design_huf.json`` on this patch, 0 checks failed in each. The workload run prints
+``FIGURE hit_latency_cycles 7`` and ``FIGURE sector_cycles 128``, and the run of the
+stepping's tests (``collide+fill_stream+landed_hit+unlanded_read+alternation+fill_reset``,
+85,718 checks) prints ``FIGURE sector_cycles 128`` over the sectors that streamed beside a
+fill into their bank. The base bench, unpatched, fails on the patched RTL as it should: its
+ID check, its rule that ``fill0_ready`` never falls and its rule that a read task is ready
+only once its whole line has landed.
 
 Not checked
 -----------
