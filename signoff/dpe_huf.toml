@@ -3,9 +3,10 @@ include = ["signoff/dpe.limits.toml", "signoff/dpe_power_sources.toml"]
 design = "design_huf.json"
 patience = 4
 
-# The base revision's flow variant, whose final layout the ECO starts from
+# The flow variant that holds dpe's final layout, which make huf starts from: the timing ECO's
+# (eco), as in signoff/dpe.toml
 [vars]
-base = "base"
+base = "eco"
 
 # The patched RTL's synthesis, and the ECO's layout in the flow variant huf
 [files]
