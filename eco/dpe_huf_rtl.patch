@@ -176,14 +176,29 @@
        writable[e] = (is_clean[e] | is_staged[e]) & ~write_busy[e];
        if (match[e]) begin
          match_entry = match_entry | 5'(e);
---- a/rtl/dpe_regs.sv
-+++ b/rtl/dpe_regs.sv
-@@ -34,7 +34,7 @@
-   input  logic        ev_write_last
- );
+--- a/rtl/dpe_reg_port.sv
++++ b/rtl/dpe_reg_port.sv
+@@ -84,6 +84,14 @@
+     end
+   end
  
--  localparam logic [31:0] ID_VALUE = 32'h44504531;
-+  localparam logic [31:0] ID_VALUE = 32'h44504532;
- 
-   // word addresses
-   localparam logic [5:0] ADDR_ID          = 6'h00;
++  // The second stepping's ID, 0x44504532, differs from the base's in bits 1:0. The core's
++  // register file answers with the base's value and the port flips those bits on a read of
++  // the ID word, so that the register file stays as in the base stepping.
++  localparam logic [31:0] ID_STEP = 32'h00000003;
++  logic                   id_read;
++
++  assign id_read = ~x_write & (x_addr[7:2] == 6'h00);
++
+   always_ff @(posedge fw_clk) begin
+     if (start) begin
+       x_write <= reg_write;
+@@ -91,7 +99,7 @@
+       x_wdata <= reg_wdata;
+     end
+     if (answer) begin
+-      reg_rdata <= x_rdata;
++      reg_rdata <= x_rdata ^ (id_read ? ID_STEP : 32'd0);
+     end else if (refuse | abandon) begin
+       reg_rdata <= 32'd0;
+     end

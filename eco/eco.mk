@@ -18,6 +18,10 @@ huf-src:
 # The file list is globbed by the shell, since huf-src writes the sources after this file is read.
 HUF_VERILOG = $$(ls $(HUF_WORK)/src/rtl/*.sv | sort | tr '\n' ' ')
 
-huf-synth: huf-src
+# Incremental: the modules of the source files that the RTL patch leaves unchanged keep the base
+# synthesis's netlist (scripts/huf_splice.py says why), so the base is synthesised first.
+huf-synth: huf-src | $(DPE_RESULTS)/1_synth.odb
 	$(ORFS) FLOW_VARIANT=huf VERILOG_FILES="$(HUF_VERILOG)" clean_synth
 	$(ORFS) FLOW_VARIANT=huf VERILOG_FILES="$(HUF_VERILOG)" synth
+	python3 scripts/huf_splice.py --base $(DPE_RESULTS)/1_2_yosys.v --patch $(HUF_RTL_PATCH) --rtl rtl \
+	  $(DPE_WORK)/results/ihp-sg13g2/dpe/huf/1_2_yosys.v

@@ -7,7 +7,7 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route route-resume finish eco huf rc-fit congestion check-floorplan check-floorplan-fails
+.PHONY: synth synth-once floorplan place cts grt route route-resume finish eco huf rc-fit congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -181,6 +181,9 @@ $(DPE_RESULTS)/3_place.odb: | $(DPE_RESULTS)/2_floorplan.odb
 
 $(DPE_RESULTS)/1_synth.odb:
 	$(ORFS) synth
+
+# The base synthesis unless it is there already
+synth-once: | $(DPE_RESULTS)/1_synth.odb
 
 $(DPE_RESULTS)/2_floorplan.odb: | $(DPE_RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan

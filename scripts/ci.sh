@@ -9,6 +9,10 @@ log=build/ci
 make --no-print-directory huf-src > $log/huf_src.log 2>&1
 huf_src_status=$?
 
+# The base synthesis, which the flow and the stepping's incremental synthesis both start from
+make --no-print-directory synth-once > $log/synth.log 2>&1
+synth_status=$?
+
 # The views' clock-to-output check on its bad input
 make --no-print-directory check-views-case > $log/views_case.log 2>&1
 views_case_status=$?
@@ -26,7 +30,7 @@ pids[huf_early]=$!
 make --no-print-directory ci-flow > $log/flow.log 2>&1
 flow_status=$?
 
-declare -A statuses=([huf_src]=$huf_src_status [views_case]=$views_case_status [flow]=$flow_status)
+declare -A statuses=([huf_src]=$huf_src_status [synth]=$synth_status [views_case]=$views_case_status [flow]=$flow_status)
 for name in "${!pids[@]}"; do
     wait "${pids[$name]}"
     statuses[$name]=$?
@@ -35,7 +39,7 @@ done
 # Results
 passed=0
 failed=0
-for name in huf_src views_case unit function huf_function flow huf_early; do
+for name in huf_src synth views_case unit function huf_function flow huf_early; do
     status=${statuses[$name]}
     echo "--- $name (exit $status): last lines of $log/$name.log"
     tail -15 $log/$name.log
