@@ -91,10 +91,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Slew and capacitance, then setup and hold at both corners. A patched run leaves them to the
 # repair pass that follows it on its own extraction, since its changed nets have no extracted
-# wires.
+# wires. Buffers stay, since a removed one would take its routed nets with it and count against
+# a frozen placement.
 if { !$patched } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
