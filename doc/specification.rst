@@ -1091,8 +1091,11 @@ The ``ID`` register reads 0x44504531 ("DPE1") in ``dpe`` and 0x44504532
 ("DPE2") in ``dpe_huf``. It is the only difference that firmware can read
 directly. Nothing else in the register map or at the ports tells the steppings
 apart, although ``HIT_COUNT`` and ``MISS_COUNT`` will usually show fewer misses
-in ``dpe_huf`` for the same traffic. The new value changes two bits of a
-constant in the read select of ``dpe_regs``.
+in ``dpe_huf`` for the same traffic. The register file in ``dpe_regs`` still
+answers with the base value, and ``dpe_reg_port`` flips bits 1:0 of the
+response when firmware reads word 0. We keep the change out of the register
+file so that its netlist, with the adder tree of the queued-task count, stays
+exactly the base's, which the equivalence proof of the ECO needs.
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
@@ -1101,7 +1104,8 @@ The change adds one flop to each bank arbiter, twelve in all, on the spare
 flops beside the arbiters, and none in the directory. Counted from the patch, it
 needs about 170 cells before timing repair: about ten in each arbiter, about 25
 in the grant copy of ``dpe``, at most one for each of the 24 directory entries
-and a few in ``dpe_regs`` (run record *huf-synth-1*). The spare gates beside
+and a few for the ``ID`` step (run record *huf-synth-1*, where the step was
+still in ``dpe_regs``). The spare gates beside
 each arbiter cover its new grant terms, and the directory's change removes more
 gates than it adds (426 cells fewer in synthesis).
 
@@ -1112,5 +1116,5 @@ the base and leaves the select's cells untouched. The changed paths meet
 8.333 ns at the slow corner with over 4 ns left for wires (same run). Two new
 dependencies cross the floorplan: the fill grants wait for the host read's
 request from the middle band, and the turn flags go from the bank channels to
-the grant copy. The cells of the grant copy and of ``dpe_regs`` lie outside
+the grant copy. The cells of the grant copy and of the ``ID`` step lie outside
 the directory and the arbiters, so the ECO touches them too.
