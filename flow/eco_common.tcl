@@ -159,6 +159,28 @@ proc dpe_restore_guides { block net guides } {
   }
 }
 
+# Whether every pin of a net lies inside one of its saved guides on Metal1 or Metal2, as the
+# antenna diodes that go beside a net's gates do
+proc dpe_pins_covered { net guides } {
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set covered 0
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2
+      if { $layer in {Metal1 Metal2} && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+        set covered 1
+        break
+      }
+    }
+    if { !$covered } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Violations of the detailed router's report, their nets and their boxes widened by 1 um
 proc dpe_violation_nets { report } {
   set nets {}

@@ -109,19 +109,32 @@ dpe_legalize $block $before
 # The routed database holds the guides of the last detailed route, which follow each net's
 # wires. A net that is only in the way of a change is routed again along them: from a new global
 # route, 2,562 such nets took detours and setup fell from -0.22 to -0.54 ns at slow (run
-# route-11's first ECO). Only the nets whose pins changed take the guides of a new global route
-# of the whole design.
+# route-11's first ECO). A net whose pins changed keeps its old guides too where they cover
+# every pin, as they do for most antenna diodes: from a new global route 81 nets with new diodes
+# grew by over 0.1 mm, up to 2.3 mm round the SRAMs that the ECO closes to the global router,
+# and setup fell from -0.22 to -0.41 ns (run route-12's first ECO). The other nets whose pins
+# changed take the guides of a new global route of the whole design.
 set guides_file $::env(RESULTS_DIR)/5_4_eco_guides.txt
 set changed_file $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt
 dpe_save_guides $block $guides_file
+set old_guides [dpe_read_guides $guides_file]
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set after [dpe_snapshot $block]
 set touched [dpe_touched $block $before $after]
-utl::info FLW 980 "ECO: [dict size $touched] touched nets."
-dpe_save_guides $block $changed_file $touched
-set changed [dict keys $touched]
+set new_guides [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  if { ![dict exists $old_guides $name] || ![dpe_pins_covered $net [dict get $old_guides $name]] } {
+    dict set new_guides $name 1
+  }
+}
+utl::info FLW 980 "ECO: [dict size $touched] touched nets, [dict size $new_guides] of them on new guides."
+dpe_save_guides $block $changed_file $new_guides
+set changed [dict keys $new_guides]
 dpe_add_covering $block $before $after touched 1
-set old_guides [dpe_read_guides $guides_file]
 
 # Route the touched nets again
 # In a new session the detailed router takes every net that has guides as one to route, and on
