@@ -209,9 +209,38 @@ proc dpe_violation_nets { report } {
   return [list $count [lsort -unique $nets] $boxes]
 }
 
+# A round's detailed route. Once it leaves no violation, its antenna check decides whether another
+# round follows: the count goes to 5_4_eco_ROUND_antennas.txt, which the ECO's make loop reads.
 proc dpe_detailed_route { round } {
   set report $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
   detailed_route -droute_end_iter $::env(DPE_ECO_ROUTE_PASSES) -output_drc $report -verbose 1
   lassign [dpe_violation_nets $report] count nets
   utl::info FLW 984 "ECO round $round: $count violations on [llength $nets] nets."
+  set antennas 0
+  if { $count == 0 } {
+    set antennas [check_antennas]
+    utl::info FLW 989 "ECO round $round: $antennas nets over the antenna rule."
+  }
+  set output [open $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.txt w]
+  puts $output $antennas
+  close $output
+}
+
+# Diodes on the nets over the antenna rule, with every other cell locked, and the new diodes
+# legalized; returns the nets whose pins changed
+proc dpe_repair_antennas { block } {
+  set before [dpe_snapshot $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -diode_only -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dpe_legalize $block $before
+  return [dpe_touched $block $before [dpe_snapshot $block]]
 }

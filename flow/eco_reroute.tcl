@@ -14,13 +14,22 @@ set block [ord::get_db_block]
 
 lassign [dpe_violation_nets $::env(REPORTS_DIR)/5_4_eco_${last}_drc.rpt] count nets boxes
 set again [dict create]
-foreach name [concat $nets [dpe_nets_through $boxes $round]] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && ![$net isSpecial] } {
-    dict set again $name 1
+if { $count > 0 } {
+  foreach name [concat $nets [dpe_nets_through $boxes $round]] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set again $name 1
+    }
   }
+  utl::info FLW 986 "ECO round $round: $count violations left, [dict size $again] nets routed again."
+} else {
+  # Antennas of the rerouted nets
+  # A net routed again can break the antenna rule where its old diodes no longer fit its new
+  # wires. Diodes go beside its gates and it is routed again along its saved guides, which cover
+  # the gates that the diodes sit beside.
+  set again [dpe_repair_antennas $block]
+  utl::info FLW 990 "ECO round $round: antenna diodes on [dict size $again] nets, routed again."
 }
-utl::info FLW 986 "ECO round $round: $count violations left, [dict size $again] nets routed again."
 
 set saved [dpe_read_guides $::env(RESULTS_DIR)/5_4_eco_guides.txt $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt]
 foreach net [$block getNets] {

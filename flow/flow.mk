@@ -82,8 +82,9 @@ ECO_CORES = 12
 # The ECO's extraction is sign-off's own, so its hold repair keeps only a small margin.
 ECO_HOLD_MARGIN = 0.02
 # The ECO's router runs a few passes at a time, and then routes the nets in what violations
-# remain again (flow/route_eco.tcl).
-ECO_ROUTE_ROUNDS = 4
+# remain again, or puts diodes on the nets over the antenna rule and routes those again
+# (flow/route_eco.tcl, flow/eco_reroute.tcl).
+ECO_ROUTE_ROUNDS = 6
 ECO_ROUTE_PASSES = 12
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
@@ -115,7 +116,9 @@ define eco_pass
 	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	round=1; \
-	while [ -s $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_eco_$${round}_drc.rpt ] && [ $$round -lt $(ECO_ROUTE_ROUNDS) ]; do \
+	while { [ -s $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_eco_$${round}_drc.rpt ] \
+	  || [ "$$(cat $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_eco_$${round}_antennas.txt)" != 0 ]; } \
+	  && [ $$round -lt $(ECO_ROUTE_ROUNDS) ]; do \
 	  round=$$((round + 1)); \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) DPE_ECO_ROUND=$$round \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_round$$round || exit 1; \
