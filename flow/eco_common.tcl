@@ -181,6 +181,25 @@ proc dpe_pins_covered { net guides } {
   return 1
 }
 
+# Nets whose extracted parasitics reach only some of their pins, from the partially annotated
+# drivers that the timer lists
+proc dpe_open_nets { block } {
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set nets {}
+  set partial 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^Found \d+ partially unannotated drivers} $line] } {
+      set partial 1
+    } elseif { $partial && [regexp {^ (\S+)/(\S+)$} $line -> inst pin] } {
+      set term [[$block findInst [string map {[ \\[ ] \\]} $inst]] findITerm $pin]
+      if { [$term getNet] ne "NULL" } {
+        lappend nets [[$term getNet] getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Violations of the detailed router's report, their nets and their boxes widened by 1 um
 proc dpe_violation_nets { report } {
   set nets {}

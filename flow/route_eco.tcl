@@ -82,10 +82,13 @@ if { $patched } {
 # from placement: with global-route parasitics it stopped on routes that miss a pin, which a
 # global route of the routed database gives on a few nets (RSZ-0074, EST-0026).
 estimate_parasitics -placement
+set open_nets {}
 if { !$patched } {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
   }
+  set open_nets [dpe_open_nets $block]
+  utl::info FLW 991 "ECO: [llength $open_nets] nets open in the extraction: $open_nets"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -113,7 +116,9 @@ dpe_legalize $block $before
 # every pin, as they do for most antenna diodes: from a new global route 81 nets with new diodes
 # grew by over 0.1 mm, up to 2.3 mm round the SRAMs that the ECO closes to the global router,
 # and setup fell from -0.22 to -0.41 ns (run route-12's first ECO). The other nets whose pins
-# changed take the guides of a new global route of the whole design.
+# changed take the guides of a new global route of the whole design, and so do the nets that the
+# extraction finds open, whose wires miss a pin (a spare tie net on route-12, which sign-off's
+# parasitics check failed).
 set guides_file $::env(RESULTS_DIR)/5_4_eco_guides.txt
 set changed_file $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt
 dpe_save_guides $block $guides_file
@@ -122,6 +127,10 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 set after [dpe_snapshot $block]
 set touched [dpe_touched $block $before $after]
 set new_guides [dict create]
+foreach name $open_nets {
+  dict set touched $name 1
+  dict set new_guides $name 1
+}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
