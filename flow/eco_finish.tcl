@@ -11,6 +11,19 @@ if { $count > 0 } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
+# Guides back on the nets that the rounds left without them
+# A later ECO on this database routes the neighbours of its changes again along their guides.
+# Without them they take a new global route, which goes round the SRAMs (run route-12).
+set saved [dpe_read_guides $::env(RESULTS_DIR)/5_4_eco_guides.txt $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt]
+set restored 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getGuides]] == 0 && [dict exists $saved [$net getName]] } {
+    dpe_restore_guides $block $net [dict get $saved [$net getName]]
+    incr restored
+  }
+}
+utl::info FLW 992 "ECO: guides restored on $restored nets."
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
