@@ -123,7 +123,6 @@ set guides_file $::env(RESULTS_DIR)/5_4_eco_guides.txt
 set changed_file $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt
 dpe_save_guides $block $guides_file
 set old_guides [dpe_read_guides $guides_file]
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set after [dpe_snapshot $block]
 set touched [dpe_touched $block $before $after]
 set new_guides [dict create]
@@ -140,28 +139,40 @@ foreach name [dict keys $touched] {
     dict set new_guides $name 1
   }
 }
-utl::info FLW 980 "ECO: [dict size $touched] touched nets, [dict size $new_guides] of them on new guides."
-dpe_save_guides $block $changed_file $new_guides
-set changed [dict keys $new_guides]
 dpe_add_covering $block $before $after touched 1
+foreach name [dict keys $touched] {
+  if { ![dict exists $old_guides $name] } {
+    dict set new_guides $name 1
+  }
+}
+utl::info FLW 980 "ECO: [dict size $touched] nets to route again, [dict size $new_guides] of them on new guides."
 
 # Route the touched nets again
-# In a new session the detailed router takes every net that has guides as one to route, and on
-# top of the kept wires its first pass climbed past 900,000 violations (run route-10's ECO
-# trials). The untouched nets therefore lose their guides and keep their wires, and the touched
-# nets lose their wires.
+# Their wires go before the global route, so that it routes them as open nets. With the wires
+# destroyed after it, on a start that kept guides on few nets (dpe's final layout), the stepping's
+# first ECO left 712 touched nets with neither guides nor wires. In a new session the detailed router takes every net that has guides as one to route,
+# and on top of the kept wires its first pass climbed past 900,000 violations (run route-10's
+# ECO trials). The untouched nets therefore lose their guides and keep their wires.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+dpe_save_guides $block $changed_file $new_guides
 set kept 0
+set unguided 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
   set name [$net getName]
   if { [dict exists $touched $name] } {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if { $name ni $changed && [dict exists $old_guides $name] } {
+    if { ![dict exists $new_guides $name] } {
       dpe_restore_guides $block $net [dict get $old_guides $name]
+    } elseif { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unguided
     }
   } else {
     foreach guide [$net getGuides] {
@@ -169,6 +180,9 @@ foreach net [$block getNets] {
     }
     incr kept
   }
+}
+if { $unguided > 0 } {
+  error "ECO: $unguided nets to route again have no guides."
 }
 utl::info FLW 981 "ECO round 1: [dict size $touched] nets routed again, $kept keep their wires."
 dpe_detailed_route 1
