@@ -181,6 +181,36 @@ until the layout is extracted.
      - 11,343 during the seventh pass; stopped
      - not measured
      - route-10.rst
+   * - route-11
+     - aa4ac26
+     - clean rebuild at d429b1a to detailed route; first working ECO (0 router violations), which lost setup on new guides for 2,562 neighbours
+     - -0.223 (routed, extracted); -0.536 after the ECO
+     - -0.343; -5.0
+     - +0.030; -0.000
+     - 0 (global route, all layers)
+     - 0 router violations; 198 antenna nets before the ECO
+     - n/a
+     - route-11.rst
+   * - huf-patch-1
+     - aa4ac26 with eco/dpe_huf_rtl.patch
+     - the stepping's gate patch on the placed base; sign-off's equiv against the stepping's synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - huf-patch-1.rst
+   * - route-12
+     - aa4ac26
+     - clean rebuild at b94ba16 to detailed route, ECO at 2e3deed (old guides, antenna rounds), fill, GDS; whole sign-off
+     - -0.094 (sign-off, extracted)
+     - -0.168
+     - +0.003 (ECO's extraction, fast)
+     - 0 (global route, all layers)
+     - 0 router violations; 0 antenna nets; drc clean (main rules)
+     - 0.874
+     - route-12.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
@@ -225,3 +255,11 @@ and passed every step (unit benches, the five sign-off groups of CI with 28 of 3
 mutants caught, the flow through placement, the early sign-off, the floorplan check and its
 failing case, the four-state reset, the scan flush and the layout rules: 51.7% at floorplan,
 52.9% placed).
+
+ci-6 is the CI sequence on a clean clone of commit 127600a, run as CI runs it (``env -i``, an
+empty ``HOME``), with the stepping's checks beside the base's. It passed all eight steps: the
+stepping's sources, the base synthesis that both steppings start from, the views' check on its
+bad input, the unit benches, the base's and the stepping's five sign-off groups (28 of 30 and
+17 of 20 mutants caught on the stepping), the flow through placement with its checks, and the
+stepping's early sign-off on its synthesis. It took 42 minutes at low priority beside route-12's
+detailed route, which held 12 of the 15 cores; the CI steps alone take about 15.
