@@ -262,4 +262,5 @@ stepping's sources, the base synthesis that both steppings start from, the views
 bad input, the unit benches, the base's and the stepping's five sign-off groups (28 of 30 and
 17 of 20 mutants caught on the stepping), the flow through placement with its checks, and the
 stepping's early sign-off on its synthesis. It took 42 minutes at low priority beside route-12's
-detailed route, which held 12 of the 15 cores; the CI steps alone take about 15.
+detailed route, which held 12 of the 15 cores. CI runs without the stepping's steps took 11 to
+12 minutes on an idle machine (ci-1, ci-5).
