@@ -12,7 +12,7 @@ registers are given in *Dunstable-DPE interface*, and the block's structure in
 *Dunstable-DPE specification*. These notes give what the chip has to provide
 and match.
 
-Figures are from run route-10 of the base revision unless a row says
+Figures are from run route-12 of the base revision unless a row says
 otherwise. Layout figures of ``dpe_huf`` are not given yet, because its ECO has
 not produced a layout.
 
@@ -136,30 +136,34 @@ mean is the figure to balance to.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.426
-     - 1.579
-     - 1.099
-   * - ``clk`` shortest and longest tree path (Liberty views)
-     - 1.952 to 2.595
-     - 1.300 to 1.793
-     - 0.910 to 1.306
+     - 2.356
+     - 1.540
+     - 1.073
+   * - ``clk`` insertion delay (clock check)
+     - 2.885
+     - 1.942
+     - 1.404
+   * - ``clk`` skew (clock check)
+     - 0.704
+     - 0.527
+     - 0.418
    * - ``fw_clk`` mean arrival at the registers (sign-off)
-     - 0.782
-     - 0.499
-     - 0.337
-   * - ``fw_clk`` shortest and longest tree path (Liberty views)
-     - 0.684 to 0.722
-     - 0.440 to 0.468
-     - 0.300 to 0.321
+     - 0.783
+     - 0.498
+     - 0.336
 
-The mean arrivals are sign-off's figures on its own extraction, and the tree
-paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-Liberty views, which the chip's timing reads. The specification limits the
-``clk`` insertion delay to 3.0 ns and the skew to 0.7 ns. The project's clock
-check measured 2.845 ns of insertion delay and 0.643 ns of skew at slow on the
-final database of run route-10 with the flow's extraction (the README's Targets
-table), and sign-off's clock check read 0.637 ns of skew. ``fw_clk`` has no
-insertion-delay target. In scan shift both clocks run at 25 MHz.
+The mean arrivals are sign-off's figures on its own extraction. The insertion
+delay and skew come from the project's clock check (``scripts/clock_tree.tcl``)
+on the final database with the same extraction, and are the same in both
+modes. The specification limits the ``clk`` insertion delay to 3.0 ns and the
+skew to 0.7 ns. The insertion delay is within its limit at every corner, but
+the skew at slow is 0.704 ns, 4 ps over the limit, between
+``u_host_read/line_index[14]`` and ``g_bank[6].u_bank/issued_tag[1]``, so the
+clock check fails on route-12. Sign-off's own clock figures give 0.664 ns of
+skew. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
+chip's timing reads from the Liberty views, were not measured on route-12,
+because its Liberty views were not written (see Timing views). ``fw_clk`` has
+no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
 Timing views
 ------------
@@ -180,23 +184,21 @@ them.
 
    * - Corner
      - Cells and SRAMs
-     - Clock-to-output arcs (ns, lightest load)
    * - ``dpe_slow.lib``
      - ``slow_1p08V_125C``
-     - 1.141 to 6.515
    * - ``dpe_typ.lib``
      - ``typ_1p20V_25C``
-     - 0.723 to 4.162
    * - ``dpe_fast.lib``
      - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
-     - 0.488 to 2.833
 
-The arcs count from the clock pin and include the tree, so they are compared
-with the chip's own tree at the neighbours, not with the port budgets alone.
-The longest arc, ``drain1_line[1]`` at 6.515 ns, reaches its pin through four
-buffers, because the same register also feeds the drain logic across the
-block. Timed on sign-off's extraction at slow, it meets its 3.3 ns budget with
-0.056 ns to spare, counted from the mean arrival.
+The Liberty views of route-12 have not been written. ``make views`` stops at
+the slow model, because sign-off's extraction leaves four pins of the spare tie
+net ``spare_bank2_low`` without parasitics (the net is open in the layout). The
+clock-to-output arcs of route-12 were therefore not measured. The arcs count
+from the clock pin and include the tree, so they are compared with the chip's
+own tree at the neighbours, not with the port budgets alone. Timed on
+sign-off's extraction at slow, the tightest output of route-12 is
+``drain0_line[1]``, which meets its 3.3 ns budget with 0.349 ns to spare.
 
 For setup the chip's timing reads ``dpe_slow.lib`` with the slow corner of its
 own cells, and for hold ``dpe_fast.lib`` with the fast corner. Each model
@@ -293,17 +295,18 @@ block at fewer points than the IR-drop figure assumes.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their
 drops add. This level takes 3% of the supply per rail, measured from the feed
-points to any cell or macro pin in the block, and sign-off measured 0.159%
-(1.911 mV) on the workload run. The chip's own drop from its pads to the feed
-points comes on top of that and has to fit in the chip's share.
+points to any cell or macro pin in the block, and sign-off measured 0.176%
+(2.117 mV, on ``VSS``) on the workload run of route-12, with 0.138% on
+``VDD``. The chip's own drop from its pads to the feed points comes on top of
+that and has to fit in the chip's share.
 
 Where the chip's TopMetal2 straps are wider than 5 um and run side by side for
 more than 50 um, the kit's TM2.bR rule asks for 5 um between them. That
 spacing is the chip's to keep, since the block has no TopMetal2. The
 project's layout check (``scripts/layout_rules.tcl``) found no shape on
-TopMetal2 or TopVia2 in the final database, and it holds the block's own
-TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1, none is
-wider than 5 um, so no side-by-side run needs the wider spacing.
+TopMetal2 or TopVia2 in the final database of route-12, and it holds the
+block's own TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1,
+none is wider than 5 um, so no side-by-side run needs the wider spacing.
 
 Antennas at the pins
 --------------------
@@ -312,19 +315,21 @@ The block's LEF gives every input pin the gate area behind it
 (``ANTENNAGATEAREA``) and every output the diffusion area of its driver
 (``ANTENNADIFFAREA``), summed over the cells on the port's net from the kit's
 cell LEF, since OpenROAD's abstract has none. Most inputs reach one buffer or
-delay cell, with 0.109 to 0.213 um2 of gate. ``clk`` and ``fw_clk`` reach two
-``sg13g2_buf_16`` (2.90 um2) and ``test_mode`` 1.92 um2. The unread inputs
-(``reg_addr[1:0]``, ``reg_wdata[31:4]``) reach no gate. ``scan_in[6:0]`` each
-have an antenna diode on their net (2.02 um2 of diffusion) and ``scan_in[7]``
-two. Outputs have 0.30 to 2.83 um2 of diffusion. The chip's router sees these areas and must
-keep the ratio of its own wire on each pin within the kit's rules.
+delay cell, with 0.109 to 0.213 um2 of gate. ``scan_en`` has 0.31 um2,
+``host_wr_valid`` 0.73 um2 and ``test_mode`` 1.92 um2, and ``clk`` and
+``fw_clk`` reach two ``sg13g2_buf_16`` (2.90 um2). The unread inputs
+(``reg_addr[1:0]``, ``reg_wdata[31:4]``) reach no gate. ``scan_in[6:0]`` and
+``host_rd_ready`` each have an antenna diode on their net (2.02 um2 of
+diffusion) and ``scan_in[7]`` two. Outputs have 0.30 to 2.83 um2 of diffusion.
+The chip's router sees these areas and must keep the ratio of its own wire on
+each pin within the kit's rules.
 
 The LEF does not carry the block's own wire between pin and gate, which counts
-towards the same ratio. Sign-off's antenna check on the base revision lists
-192 nets over the rule, and one of them is a port net: ``host_rd_ready``
-already reaches a cumulative ratio of 428.87 on Metal5 against 200 at its input
-buffer (``input6864``). The chip must add no metal to that net before a diode,
-and its antenna check must run on the merged GDS, block included.
+towards the same ratio. Sign-off's antenna check on route-12 finds no net over
+the rule. ``host_rd_ready``, the one port net over it in route-10, now has a
+diode (``ANTENNA_2805``) beside its input buffer ``input6864``. The chip's
+antenna check must still run on the merged GDS, block included. The stricter
+antenna deck was not run on route-12.
 
 Metal fill and density
 ----------------------
