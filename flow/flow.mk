@@ -131,6 +131,9 @@ endef
 # pass on its own extraction as for the base, fill and GDS. The patched RTL's synthesis
 # (make huf-synth, eco/eco.mk) lands in the same folder and is kept.
 HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
+# The repair pass on the patched layout's own extraction; run huf-1 was made without it
+# (HUF_REPAIR=0), for lack of time.
+HUF_REPAIR ?= 1
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
@@ -142,10 +145,10 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(addprefix $(DPE_FINAL)/,1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc) $(HUF_RESULTS)/
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
-	mv $(HUF_RESULTS)/5_route.odb $(HUF_RESULTS)/5_4_patched.odb
-	mkdir -p $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch
-	mv $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/5_4_* $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch/
-	$(call eco_pass,huf,5_4_patched.odb,)
+	$(if $(filter 1,$(HUF_REPAIR)),mv $(HUF_RESULTS)/5_route.odb $(HUF_RESULTS)/5_4_patched.odb)
+	$(if $(filter 1,$(HUF_REPAIR)),mkdir -p $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch)
+	$(if $(filter 1,$(HUF_REPAIR)),mv $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/5_4_* $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch/)
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish

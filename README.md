@@ -12,11 +12,62 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is this commit's tree, with the base stepping's figures from run route-12 and the
+second stepping's from run huf-1 (see the runs table, `runs/index.rst`). **Neither stepping is
+signed off.**
+
+- `dpe`, the base, was rebuilt from a clean checkout (b94ba16) through detailed routing, and its
+  final layout is the ECO on that routed database, made with the ECO scripts of 2e3deed (run
+  route-12). `signoff run signoff/dpe.toml` judged it with 24 checks passing, drc, lvs, equiv,
+  ir, power, antenna, clocks, crossings and gatesim among them, and three misses that stand in
+  `signoff/pending` with their figures and causes: setup at the slow corner (-0.094 ns on 2 of
+  12,277 endpoints), slew and capacitance (34 and 11 pins at slow), and one spare tie net that
+  the route left open (`parasitics`). The project's clock check misses the skew target by 4 ps
+  at slow (0.704 ns against 0.7).
+- The ECO scripts changed after that layout was made: open nets are routed again (6cb708a),
+  guides are kept for a later ECO (bdface2), and touched nets lose their wires before the
+  global route (e0e8c5d). `make eco` on this tree therefore does not give exactly route-12's
+  layout, and it has not been run with them on the base.
+- `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on route-12's
+  final database, made by `make huf` at this tree's scripts. @@HUF@@
+
+`drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
+rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
+rules were not checked, and the block holds no metal fill.
 
 ## Targets
 
-@@TARGETS@@
+Figures of `dpe` are from run route-12 (sign-off's own extraction, and the project's checks on
+the final database with that extraction), and those of `dpe_huf` from run huf-1, unless a cell
+names another run. Misses are in bold.
+
+| Target | Specification | `dpe` | `dpe_huf` |
+|---|---|---|---|
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | @@H_SETUP@@ |
+| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | @@H_HOLD@@ |
+| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | @@H_FW@@ |
+| Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
+| Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | @@H_SIZE@@ |
+| ECO cells added, moved or resized | at most 400 | n/a | @@H_ECO@@ |
+| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | @@H_UTIL@@ |
+| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | @@H_INS@@ |
+| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | @@H_SKEW@@ |
+| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | @@H_CSLEW@@ |
+| Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe` |
+| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | @@H_IR@@ |
+| Detailed route | no violations | none | @@H_DRT@@ |
+| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | @@H_ELEC@@ |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | @@H_DRC@@ |
+| LVS | clean | clean | @@H_LVS@@ |
+| Antennas | clean | clean (0 nets) | @@H_ANT@@ |
+| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | @@H_PAR@@ |
+| RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | @@H_EQ@@ |
+| Scan flush | every chain | nine chains in 1,388 shifts | @@H_SCAN@@ |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | @@H_RESET@@ |
+| Power on the workload run | reported | 45.1 mW at typical | @@H_POWER@@ |
 
 ## Layout of the repository
 
@@ -70,4 +121,36 @@ check and its failing case, the four-state reset check, the scan flush and the l
 
 ## Open items
 
-@@OPEN@@
+Neither stepping is signed off. What stands between `dpe` and sign-off (each in
+`signoff/pending`):
+
+- Setup at the slow corner misses by 0.094 ns on 2 endpoints (`u_host_write/fsm[2]` to
+  `u_directory/pf_res_ready`), where `u_directory/_17393_` (`sg13g2_a221oi_1`) drives 0.104 pF
+  after the ECO routed its net again (run route-12). The ECO repairs on the extraction of the
+  routed database with placement estimates for the nets that it changes, and reached +0.033 ns
+  there; the changed nets came out longer once routed. Four attempts are recorded: the flow's
+  own repairs (route-10, -0.200 ns), the ECO with new guides for every neighbour (route-11,
+  -0.536 ns) and with new guides for changed nets (route-12's first ECO, -0.405 ns), and the ECO
+  that keeps old routes (route-12, -0.094 ns). A second repair pass on the ECO's own
+  extraction, as `make huf` runs for the stepping, is the next step.
+- 34 pins over the slew limit and 11 over the capacitance limit at slow, for the same reason:
+  the worst are an antenna net that the ECO routed again (`fanout9280`, 3.486 ns against 2.507)
+  and the host write engine's bank data registers, whose nets run across the bank row
+  (`u_host_write/bank_data[16]`, 521 fF against 300).
+- `spare_bank2_low`, a spare tie net, was left open by the detailed route (the extraction
+  reaches the tie cell but not three spare inputs). The ECO now routes open nets again, but
+  route-12's ECO predates that.
+- The project's clock check reads 0.704 ns of skew at slow against 0.7 ns (route-10 read 0.643 ns
+  on the flow's extraction); sign-off's port skew passes.
+- The hand-off views of `dpe` could not be written from route-12: `make views` stops at the slow
+  Liberty model, since sign-off's extraction leaves the four pins of `spare_bank2_low` without
+  parasitics and the views' script refuses a model with unannotated loaded pins. The GDS, LEF,
+  netlists and pin list were written.
+- `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
+  The stricter antenna deck from the closing notes has not been run on route-12's GDS.
+- The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
+  one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
+- Mutants that survive the bench are each shown in the verification plan to be invisible at the
+  ports (one of 30 on `dpe` in route-12's sign-off run, two of 30 on `dpe_huf`).
+
+@@HUF_OPEN@@
