@@ -31,7 +31,29 @@ if { $count > 0 } {
   utl::info FLW 990 "ECO round $round: antenna diodes on [dict size $again] nets, routed again."
 }
 
+# Nets left without wires, and nets without saved guides, which a global route gives guides to
+# once their wires are gone
 set saved [dpe_read_guides $::env(RESULTS_DIR)/5_4_eco_guides.txt $::env(RESULTS_DIR)/5_4_eco_guides_changed.txt]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    dict set again [$net getName] 1
+  }
+}
+set unsaved 0
+foreach name [dict keys $again] {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { ![dict exists $saved $name] } {
+    incr unsaved
+  }
+}
+if { $unsaved > 0 } {
+  utl::info FLW 988 "ECO round $round: $unsaved nets without saved guides take a new global route."
+  source [file join $::env(DPE_FLOW) fastroute.tcl]
+  global_route -allow_congestion
+}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -41,16 +63,11 @@ foreach net [$block getNets] {
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    continue
+  } elseif { [dict exists $saved $name] } {
+    dpe_restore_guides $block $net [dict get $saved $name]
+  } elseif { [llength [$net getGuides]] == 0 } {
+    error "ECO round $round: net $name has neither saved guides nor a global route."
   }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if { ![dict exists $saved $name] } {
-    utl::warn FLW 988 "ECO round $round: no saved guides for net $name."
-    continue
-  }
-  dpe_restore_guides $block $net [dict get $saved $name]
 }
 dpe_detailed_route $round
 
