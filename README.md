@@ -18,9 +18,9 @@ signed off.**
 
 - `dpe`, the base, was rebuilt from a clean checkout (b94ba16) through detailed routing, and its
   final layout is the ECO on that routed database, made with the ECO scripts of 2e3deed (run
-  route-12). `signoff run signoff/dpe.toml` judged it with 24 checks passing, drc, lvs, equiv,
-  ir, power, antenna, clocks, crossings and gatesim among them, and three misses that stand in
-  `signoff/pending` with their figures and causes: setup at the slow corner (-0.094 ns on 2 of
+  route-12). `signoff run signoff/dpe.toml --record` ended in **SIGNOFF OPEN** with 26 checks
+  passing, drc, lvs, equiv, ir, power, antenna, clocks, crossings and gatesim among them, and
+  three misses that stand in `signoff/pending` with their figures and causes: setup at the slow corner (-0.094 ns on 2 of
   12,277 endpoints), slew and capacitance (34 and 11 pins at slow), and one spare tie net that
   the route left open (`parasitics`). The project's clock check misses the skew target by 4 ps
   at slow (0.704 ns against 0.7).
