@@ -29,7 +29,7 @@ signed off.**
   global route (e0e8c5d). `make eco` on this tree therefore does not give exactly route-12's
   layout, and it has not been run with them on the base.
 - `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on route-12's
-  final database, made by `make huf` at this tree's scripts. @@HUF@@
+  final database, made by `make huf` at this tree's scripts. Its layout run huf-1 had not ended when this was written, so it has not been judged by sign-off.
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -43,31 +43,31 @@ names another run. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | @@H_SETUP@@ |
-| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | @@H_HOLD@@ |
-| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | @@H_FW@@ |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | not measured yet |
+| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | not measured yet |
+| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | not measured yet |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | @@H_SIZE@@ |
-| ECO cells added, moved or resized | at most 400 | n/a | @@H_ECO@@ |
-| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | @@H_UTIL@@ |
-| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | @@H_INS@@ |
-| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | @@H_SKEW@@ |
-| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | @@H_CSLEW@@ |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | not measured yet |
+| ECO cells added, moved or resized | at most 400 | n/a | not measured yet |
+| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured yet |
+| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | not measured yet |
+| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | not measured yet |
+| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | not measured yet |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe` |
-| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | @@H_IR@@ |
-| Detailed route | no violations | none | @@H_DRT@@ |
-| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | @@H_ELEC@@ |
-| DRC | clean | clean on the kit's main rules; extra and density rules not run | @@H_DRC@@ |
-| LVS | clean | clean | @@H_LVS@@ |
-| Antennas | clean | clean (0 nets) | @@H_ANT@@ |
-| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | @@H_PAR@@ |
+| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | not measured yet |
+| Detailed route | no violations | none | not measured yet |
+| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | not measured yet |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured yet |
+| LVS | clean | clean | not measured yet |
+| Antennas | clean | clean (0 nets) | not measured yet |
+| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | not measured yet |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | @@H_EQ@@ |
-| Scan flush | every chain | nine chains in 1,388 shifts | @@H_SCAN@@ |
-| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | @@H_RESET@@ |
-| Power on the workload run | reported | 45.1 mW at typical | @@H_POWER@@ |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | not measured yet |
+| Scan flush | every chain | nine chains in 1,388 shifts | not measured yet |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured yet |
+| Power on the workload run | reported | 45.1 mW at typical | not measured yet |
 
 ## Layout of the repository
 
@@ -153,4 +153,4 @@ Neither stepping is signed off. What stands between `dpe` and sign-off (each in
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
   ports (one of 30 on `dpe` in route-12's sign-off run, two of 30 on `dpe_huf`).
 
-@@HUF_OPEN@@
+`dpe_huf` has not been judged by sign-off: its layout run huf-1 had not ended when this was written.
