@@ -175,4 +175,14 @@ Not run
 The second ECO was not rerun with the open-net fix or with the later change that destroys the
 touched nets' wires before the global route (e0e8c5d), so ``spare_bank2_low`` is still open in
 this layout and the committed ECO scripts would not give exactly this layout. The second repair
-pass was not run for lack of time. The stricter antenna deck was not run on this GDS.
+pass was not run for lack of time.
+
+Stricter antenna deck
+---------------------
+
+``make antenna-strict`` ran the stricter copy of the kit's antenna deck on this GDS (about 45
+minutes). It wrote 16 markers, which are four gate areas, each flagged by the cumulative rule
+``Ant.b`` on Metal4, Metal5, TopMetal1 and TopMetal2 with the same ratio (3.46 in the deck's
+``m1_ratio`` field): two at about (249, 1491) um and two at about (1130, 1336) um. None lies
+within 5 um of an SRAM, so the deck finds nothing at the SRAM pins. The four gates were not
+traced to their cells.

@@ -147,7 +147,8 @@ Neither stepping is signed off. What stands between `dpe` and sign-off (each in
   parasitics and the views' script refuses a model with unannotated loaded pins. The GDS, LEF,
   netlists and pin list were written.
 - `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
-  The stricter antenna deck from the closing notes has not been run on route-12's GDS.
+  The stricter antenna deck (`make antenna-strict`) marks four gate areas on route-12's GDS,
+  none beside an SRAM (run record route-12); they were not traced to their cells.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
