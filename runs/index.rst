@@ -211,6 +211,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules)
      - 0.874
      - route-12.rst
+   * - huf-1
+     - aa4ac26 with eco/dpe_huf_rtl.patch
+     - the stepping's gate patch on route-12's final database; routing of the patch stopped in round 4 of 6
+     - not run
+     - not run
+     - not run
+     - n/a (global route of the patch's nets only)
+     - 23, 0, 30 after rounds 1 to 3; 57 antenna nets after round 2
+     - n/a
+     - huf-1.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

@@ -29,7 +29,7 @@ signed off.**
   global route (e0e8c5d). `make eco` on this tree therefore does not give exactly route-12's
   layout, and it has not been run with them on the base.
 - `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on route-12's
-  final database, made by `make huf` at this tree's scripts. Its layout run huf-1 had not ended when this was written, so it has not been judged by sign-off.
+  final database, made by `make huf` at this tree's scripts. Run huf-1 put the patch in within the frozen limits (136 cells added against 400), but the routing of its nets had not converged when this release was cut (round 4 of 6), so the stepping has no GDS, no views and no sign-off run (run record huf-1). Its RTL, bench and synthesis pass CI (run ci-6), and the same patch on the placed base proved equivalent to the stepping's synthesis (run huf-patch-1).
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -38,36 +38,36 @@ rules were not checked, and the block holds no metal fill.
 ## Targets
 
 Figures of `dpe` are from run route-12 (sign-off's own extraction, and the project's checks on
-the final database with that extraction), and those of `dpe_huf` from run huf-1, unless a cell
-names another run. Misses are in bold.
+the final database with that extraction), and those of `dpe_huf` from its patched bench and synthesis (run ci-6), since its layout run
+huf-1 did not end; layout figures of `dpe_huf` are not measured. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | not measured yet |
-| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | not measured yet |
-| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | not measured yet |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | not measured |
+| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | not measured |
+| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | not measured |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | not measured yet |
-| ECO cells added, moved or resized | at most 400 | n/a | not measured yet |
-| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured yet |
-| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | not measured yet |
-| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | not measured yet |
-| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | not measured yet |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | not measured |
+| ECO cells added, moved or resized | at most 400 | n/a | 136 added by the patch (huf-1, before routing) |
+| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured |
+| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | not measured |
+| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | not measured |
+| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | not measured |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe` |
-| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | not measured yet |
-| Detailed route | no violations | none | not measured yet |
-| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | not measured yet |
-| DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured yet |
-| LVS | clean | clean | not measured yet |
-| Antennas | clean | clean (0 nets) | not measured yet |
-| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | not measured yet |
+| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | not measured |
+| Detailed route | no violations | none | not measured |
+| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | not measured |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured |
+| LVS | clean | clean | not measured |
+| Antennas | clean | clean (0 nets) | not measured |
+| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | not measured |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | not measured yet |
-| Scan flush | every chain | nine chains in 1,388 shifts | not measured yet |
-| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured yet |
-| Power on the workload run | reported | 45.1 mW at typical | not measured yet |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | not measured |
+| Scan flush | every chain | nine chains in 1,388 shifts | not measured |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured |
+| Power on the workload run | reported | 45.1 mW at typical | not measured |
 
 ## Layout of the repository
 
@@ -154,4 +154,9 @@ Neither stepping is signed off. What stands between `dpe` and sign-off (each in
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
   ports (one of 30 on `dpe` in route-12's sign-off run, two of 30 on `dpe_huf`).
 
-`dpe_huf` has not been judged by sign-off: its layout run huf-1 had not ended when this was written.
+`dpe_huf` has no layout yet (`dpe_huf:*` in `signoff/pending`): run huf-1's routing of the patch
+  left 23, 0 and 30 router violations after its first three rounds and 57 antenna nets after the
+  second, and its fourth round started from a new global route of 211 nets at 21,837 violations.
+  Three faults of the ECO's rounds showed up on the way and are fixed in the scripts (nets left
+  without guides or wires), and the base's final database now keeps its guides, so that the next
+  attempt can route the patch's neighbours along their old routes.
