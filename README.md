@@ -12,16 +12,17 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 ## Release 1.0
 
-Release 1.0 is this commit's tree, with the base stepping's figures from run route-12 and the
-second stepping's from run huf-1 (see the runs table, `runs/index.rst`). **Neither stepping is
-signed off.**
+Release 1.0 is this commit's tree. The base stepping's figures come from run route-12, whose
+flow ran at b94ba16 and whose ECO ran at 2e3deed, and the second stepping's from its bench and
+synthesis (run ci-6) and its unfinished layout run huf-1 (runs table in `runs/index.rst`).
+**Neither stepping is signed off.**
 
 - `dpe`, the base, was rebuilt from a clean checkout (b94ba16) through detailed routing, and its
   final layout is the ECO on that routed database, made with the ECO scripts of 2e3deed (run
   route-12). `signoff run signoff/dpe.toml --record` ended in **SIGNOFF OPEN** with 26 checks
   passing, drc, lvs, equiv, ir, power, antenna, clocks, crossings and gatesim among them, and
-  three misses that stand in `signoff/pending` with their figures and causes: setup at the slow corner (-0.094 ns on 2 of
-  12,277 endpoints), slew and capacitance (34 and 11 pins at slow), and one spare tie net that
+  three misses that stand in `signoff/pending` with their figures and causes: setup at the slow
+  corner (-0.094 ns on 2 of 12,277 endpoints), slew and capacitance (34 and 11 pins at slow), and one spare tie net that
   the route left open (`parasitics`). The project's clock check misses the skew target by 4 ps
   at slow (0.704 ns against 0.7).
 - The ECO scripts changed after that layout was made: open nets are routed again (6cb708a),
@@ -29,7 +30,12 @@ signed off.**
   global route (e0e8c5d). `make eco` on this tree therefore does not give exactly route-12's
   layout, and it has not been run with them on the base.
 - `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on route-12's
-  final database, made by `make huf` at this tree's scripts. Run huf-1 put the patch in within the frozen limits (136 cells added against 400), but the routing of its nets had not converged when this release was cut (round 4 of 6), so the stepping has no GDS, no views and no sign-off run (run record huf-1). Its RTL, bench and synthesis pass CI (run ci-6), and the same patch on the placed base proved equivalent to the stepping's synthesis (run huf-patch-1).
+  final database, made by `make huf`. Run huf-1 (`HUF_REPAIR=0`, with ECO scripts that were
+  mended between its rounds, up to 3732a8b) put the patch in within the frozen limits (136
+  cells added against 400), but the routing of its nets had not converged when this release was
+  cut (round 4 of 6), so the stepping has no GDS, no views and no sign-off run (run record
+  huf-1). Its RTL, bench and synthesis pass CI (run ci-6), and the same patch on the placed
+  base proved equivalent to the stepping's synthesis (run huf-patch-1).
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -38,8 +44,9 @@ rules were not checked, and the block holds no metal fill.
 ## Targets
 
 Figures of `dpe` are from run route-12 (sign-off's own extraction, and the project's checks on
-the final database with that extraction), and those of `dpe_huf` from its patched bench and synthesis (run ci-6), since its layout run
-huf-1 did not end; layout figures of `dpe_huf` are not measured. Misses are in bold.
+the final database with that extraction), and those of `dpe_huf` from its patched bench and
+synthesis (run ci-6), since its layout run huf-1 did not end, so its layout figures are not
+measured. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
@@ -64,7 +71,7 @@ huf-1 did not end; layout figures of `dpe_huf` are not measured. Misses are in b
 | Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | not measured |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | not measured |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | the patch on the placed base to the stepping's synthesis, 5,550 registers (huf-patch-1); no final netlist |
 | Scan flush | every chain | nine chains in 1,388 shifts | not measured |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured |
 | Power on the workload run | reported | 45.1 mW at typical | not measured |
