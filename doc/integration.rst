@@ -328,8 +328,11 @@ The LEF does not carry the block's own wire between pin and gate, which counts
 towards the same ratio. Sign-off's antenna check on route-12 finds no net over
 the rule. ``host_rd_ready``, the one port net over it in route-10, now has a
 diode (``ANTENNA_2805``) beside its input buffer ``input6864``. The chip's
-antenna check must still run on the merged GDS, block included. The stricter
-antenna deck was not run on route-12.
+antenna check must still run on the merged GDS, block included. A stricter
+copy of the kit's antenna deck, which also counts a driver that only a higher
+metal joins (``make antenna-strict``), marks four gate areas inside the block
+on route-12 and none within 5 um of an SRAM, so the SRAM pins are clean under
+it too.
 
 Metal fill and density
 ----------------------
