@@ -274,3 +274,8 @@ bad input, the unit benches, the base's and the stepping's five sign-off groups 
 stepping's early sign-off on its synthesis. It took 42 minutes at low priority beside route-12's
 detailed route, which held 12 of the 15 cores. CI runs without the stepping's steps took 11 to
 12 minutes on an idle machine (ci-1, ci-5).
+
+ci-7 is the same sequence on a clean clone of commit 6d78d5c, this release's scripts, run as CI
+runs it on an otherwise idle machine. It passed all eight steps in 28 minutes, over the
+20 minutes that CI aims at, since the base's and the stepping's sign-off groups (about 14
+minutes each with mutants) now run beside the flow.
