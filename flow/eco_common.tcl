@@ -263,3 +263,129 @@ proc dpe_repair_antennas { block } {
   dpe_legalize $block $before
   return [dpe_touched $block $before [dpe_snapshot $block]]
 }
+
+# The cell and pin that a clock net's logical clock starts from: the first driver up the tree
+# that is not a clock buffer (a clock gate's output, or a port)
+proc dpe_clock_root { net } {
+  while { 1 } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "" } {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port:[[lindex $bterms 0] getName]" : "none:[$net getName]"}]
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return "none:[$inst getName]"
+    }
+  }
+}
+
+# Stray clock sinks
+# A register whose clock pin lies far from its leaf buffer takes the leaf's long wire: on run
+# route-12 g_bank[6].u_bank/issued_tag[1] sat 257 um from its leaf buffer, whose three sinks
+# were the latest of the tree (2.885 ns at slow) and set a skew of 0.704 ns against 0.7. Each
+# register that lies over MIN_DISTANCE um from its leaf buffer moves to the nearest leaf net of
+# the same logical clock (same gate or port, through buffers only) whose buffer lies within half
+# that distance and which drives fewer than MAX_LOADS pins. An SRAM's capture leaf from
+# flow/cts_post.tcl may take one too: on route-12 it was the only leaf with room within reach of
+# g_bank[6].u_bank/issued_tag[1]. Returns the nets whose pins changed.
+proc dpe_releaf_strays { block {min_distance 150} {max_loads 8} } {
+  set units [$block getDbUnitsPerMicron]
+  # Leaf nets: driven by a clock buffer, every load a register's clock pin
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      } elseif { [[$term getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$term getInst] getMaster] getName]] } {
+        lappend sinks $term
+      } else {
+        set leaf 0
+      }
+    }
+    if { $driver eq "" || !$leaf || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    lappend leaves [list $net [dpe_clock_root $net] $x $y [llength $sinks] $sinks]
+  }
+  set loads [dict create]
+  foreach leaf $leaves {
+    dict set loads [[lindex $leaf 0] getName] [lindex $leaf 4]
+  }
+  set changed [dict create]
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net root x y count sinks
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] ok sx sy
+      set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($units)}]
+      if { $distance <= $min_distance } {
+        continue
+      }
+      set best ""
+      set best_distance [expr {$distance / 2}]
+      foreach other $leaves {
+        lassign $other other_net other_root ox oy
+        if { $other_root ne $root || $other_net eq $net || [dict get $loads [$other_net getName]] >= $max_loads } {
+          continue
+        }
+        set other_distance [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($units)}]
+        if { $other_distance < $best_distance } {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if { $best eq "" } {
+        continue
+      }
+      $sink disconnect
+      $sink connect $best
+      dict incr loads [$net getName] -1
+      dict incr loads [$best getName]
+      dict set changed [$net getName] 1
+      dict set changed [$best getName] 1
+      incr moved
+      utl::info FLW 993 [format "ECO: %s moves from %s (%.0f um) to %s (%.0f um)." \
+        [[$sink getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+    }
+  }
+  utl::info FLW 994 "ECO: $moved stray clock sinks on new leaves, [dict size $changed] clock nets changed."
+  return $changed
+}
+
+# SRAMs closed to the global route below Metal5
+# The macros' Metal4 is power stripes and obstructions with gaps of 0.26 um, yet the global
+# router counts none of its Metal4 tracks as blocked over them. The detailed router then has to
+# take such a wire round the macro, which a kept wire beside it can prevent: on run route-10's
+# ECO trials a buffered broadcast net stayed shorted to the SRAM supplies over bank 5 through
+# three rounds. The edge band, where the pins are, stays open.
+proc dpe_close_srams { block } {
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / double($units) + 8}] [expr {[$box yMin] / double($units) + 8}] \
+      [expr {[$box xMax] / double($units) - 8}] [expr {[$box yMax] / double($units) - 8}]]
+    foreach layer {Metal2 Metal3 Metal4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
+}

@@ -52,6 +52,7 @@ foreach name [dict keys $again] {
 if { $unsaved > 0 } {
   utl::info FLW 988 "ECO round $round: $unsaved nets without saved guides take a new global route."
   source [file join $::env(DPE_FLOW) fastroute.tcl]
+  dpe_close_srams $block
   global_route -allow_congestion
 }
 foreach net [$block getNets] {

@@ -76,7 +76,11 @@ finish: | $(DPE_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database (flow/route_eco.tcl), in a flow variant of its own, so that
 # the base result stays as the detailed router left it: repair on extracted parasitics, then
-# incremental routing of the touched nets, fill and GDS.
+# incremental routing of the touched nets, fill and GDS. It takes two passes: the first one's
+# repairs estimate the nets that they change from placement, and on run route-12 those nets
+# came out longer once routed (setup -0.094 ns and 34 slew misses at slow at sign-off), so a
+# second pass repairs on the extraction of the first one's routes. The first pass also moves
+# registers that lie far from their clock leaf onto nearer leaves (flow/eco_common.tcl).
 # The ECO's router runs at a count of its own.
 ECO_CORES = 12
 # The ECO's extraction is sign-off's own, so its hold repair keeps only a small margin.
@@ -100,19 +104,31 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
-	$(call eco_pass,eco,5_4_routed.odb,)
+	$(call eco_pass,eco,5_4_routed.odb,,DPE_ECO_RELEAF=1)
+	$(call eco_keep_pass,eco,pass1)
+	$(call eco_pass,eco,5_4_pass1.odb,)
 	$(ORFS) FLOW_VARIANT=eco DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# One pass of the ECO in flow variant $(1) on database $(2) with the patch script $(3): the
+# A pass's result kept as 5_4_$(2).odb, with its reports and logs in a folder $(2), before the
+# next pass of flow variant $(1)
+define eco_keep_pass
+	mv $(DPE_WORK)/results/ihp-sg13g2/dpe/$(1)/5_route.odb $(DPE_WORK)/results/ihp-sg13g2/dpe/$(1)/5_4_$(2).odb
+	mkdir -p $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/$(2) $(DPE_WORK)/logs/ihp-sg13g2/dpe/$(1)/$(2)
+	mv $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_* $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/$(2)/
+	mv $(DPE_WORK)/logs/ihp-sg13g2/dpe/$(1)/5_4_* $(DPE_WORK)/logs/ihp-sg13g2/dpe/$(1)/$(2)/
+endef
+
+# One pass of the ECO in flow variant $(1) on database $(2) with the patch script $(3) and the
+# further variables $(4): the
 # extraction (skipped for a patch), the changes and a first route, further routes each in a
 # session of its own while violations remain, then fill into 5_route.odb.
 define eco_pass
 	$(if $(3),,$(ORFS) FLOW_VARIANT=$(1) DPE_EXTRACT_INPUT=$(2) DPE_EXTRACT_NAME=5_4_eco_before \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before)
-	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) \
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) $(4) \
 	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	round=1; \
@@ -145,9 +161,7 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(addprefix $(DPE_FINAL)/,1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc) $(HUF_RESULTS)/
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
-	$(if $(filter 1,$(HUF_REPAIR)),mv $(HUF_RESULTS)/5_route.odb $(HUF_RESULTS)/5_4_patched.odb)
-	$(if $(filter 1,$(HUF_REPAIR)),mkdir -p $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch)
-	$(if $(filter 1,$(HUF_REPAIR)),mv $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/5_4_* $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf/patch/)
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after

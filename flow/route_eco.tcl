@@ -16,24 +16,8 @@ source [file join $::env(DPE_FLOW) fastroute.tcl]
 source [file join $::env(DPE_FLOW) eco_common.tcl]
 set block [ord::get_db_block]
 
-# SRAMs closed to the global route below Metal5
-# The macros' Metal4 is power stripes and obstructions with gaps of 0.26 um, yet the global
-# router counts none of its Metal4 tracks as blocked over them. The detailed router then has to
-# take such a wire round the macro, which a kept wire beside it can prevent: on run route-10's
-# ECO trials a buffered broadcast net stayed shorted to the SRAM supplies over bank 5 through
-# three rounds. The edge band, where the pins are, stays open.
-set units [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set region [list [expr {[$box xMin] / double($units) + 8}] [expr {[$box yMin] / double($units) + 8}] \
-    [expr {[$box xMax] / double($units) - 8}] [expr {[$box yMax] / double($units) - 8}]]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
+# SRAMs closed to the global route below Metal5 (dpe_close_srams)
+dpe_close_srams $block
 
 set before [dpe_snapshot $block]
 remove_fillers
@@ -55,6 +39,12 @@ if { $violations } {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Registers far from their clock leaf move to a nearer leaf of the same clock (dpe_releaf_strays),
+# on the base's first pass only: the stepping's ECO keeps the clock tree as the base left it.
+if { [info exists ::env(DPE_ECO_RELEAF)] && $::env(DPE_ECO_RELEAF) } {
+  dpe_releaf_strays $block
 }
 
 # Antenna diodes count as loads against the fanout limit of 8, which sign-off does not count, so
