@@ -20,14 +20,18 @@ proc dpe_snapshot { block } {
     if { [$net getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
-    set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-    lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
-    dict set snapshot net [$net getName] [lsort $pins]
+    dict set snapshot net [$net getName] [dpe_net_pins $net]
   }
   foreach inst [$block getInsts] {
     dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $snapshot
+}
+
+proc dpe_net_pins { net } {
+  set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+  lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
+  return [lsort $pins]
 }
 
 # Nets whose pins changed, and nets on new, resized or moved cells
@@ -388,4 +392,32 @@ proc dpe_close_srams { block } {
       set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
   }
+}
+
+# The nets with a pin over the slew or capacitance limit, from the timer's report, by name
+proc dpe_electrical_nets { block } {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  set violations 0
+  foreach line [split $text "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    incr violations
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      error "ECO: unparsed line of the limit report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 1 } {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports $name]]
+    }
+    if { [llength $net] != 1 } {
+      error "ECO: no net for $name of the limit report."
+    }
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  utl::info FLW 997 "ECO: $violations pins over the slew or capacitance limit."
+  return $nets
 }

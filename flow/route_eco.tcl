@@ -86,15 +86,73 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair pass that follows it on its own extraction, since its changed nets have no extracted
 # wires. Buffers stay, since a removed one would take its routed nets with it and count against
 # a frozen placement.
+set unrepaired [dpe_snapshot $block]
 if { !$patched } {
+  # Nets over the limits on their extracted wires
+  # The resizer buffers a net along its Steiner tree, which runs straight over the SRAMs, while
+  # the routed wire goes round them: a broadcast from u_drain0 to four banks carried 1.1 pF on
+  # a buf_4 and kept its slew of 3.64 ns at slow through repair_design (route-12, first pass of
+  # the two-pass ECO). These nets alone get repeaters every 500 um along their tree, with every
+  # other net held.
+  set long_nets [dpe_electrical_nets $block]
+  utl::info FLW 995 "ECO: [dict size $long_nets] nets over the slew or capacitance limit on the extraction."
+  if { [dict size $long_nets] } {
+    set held {}
+    foreach net [$block getNets] {
+      if { ![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $long_nets [$net getName]] } {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10 -verbose
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+  # Nets that the resizer left over the limits on their extracted wires
+  # Where a net's tree is shorter than the repeater spacing, the resizer takes it as within the
+  # limits and leaves it (g_bank[5].u_bank/rdata[31] kept 0.34 pF on its register). A buf_8
+  # beside the driver then takes the whole load.
+  set units [$block getDbUnitsPerMicron]
+  set driven 0
+  dict for {name net} [dpe_electrical_nets $block] {
+    set db_net [$block findNet $name]
+    if { [$db_net getSigType] ne "SIGNAL" || [dpe_net_pins $db_net] ne [dict get $unrepaired net $name] } {
+      continue
+    }
+    foreach term [$db_net getITerms] {
+      if { [$term isOutputSignal] } {
+        lassign [$term getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        incr driven
+      }
+    }
+  }
+  utl::info FLW 998 "ECO: $driven nets over the limits take a buffer beside their driver."
+
   repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
+
+# Diodes back on their nets
+# A diode whose net the repairs split sat beside a load that may now hang on a new buffer, and
+# back on the driver's part it would pull that wire out to it again. It goes, and the rounds'
+# antenna check puts diodes where the new wires need them.
+set repaired [dpe_snapshot $block]
+set dropped 0
 foreach {term name} $diodes {
-  $term connect [$block findNet $name]
+  if { [dict exists $repaired net $name] && [dict get $repaired net $name] eq [dict get $unrepaired net $name] } {
+    $term connect [$block findNet $name]
+  } else {
+    odb::dbInst_destroy [$term getInst]
+    incr dropped
+  }
 }
+utl::info FLW 996 "ECO: $dropped diodes removed from nets that the repairs changed."
 
 dpe_legalize $block $before
 
