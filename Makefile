@@ -36,12 +36,15 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off of both levels, dpe and then dpe_huf from dpe's final database, each followed by
-# the project's own checks, each run whatever the others give. Add SIGNOFF_ARGS=--record to renew
-# runs/signoff.csv.
+# the project's own checks, each run whatever the others give. The stepping's layout is made
+# while dpe's sign-off runs, with its log in build/huf_layout.log. Add SIGNOFF_ARGS=--record to
+# renew runs/signoff.csv.
 signoff: | $(DPE_FINAL)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory $(HUF_RESULTS)/6_final.gds > build/huf_layout.log 2>&1 & huf=$$!; \
 	signoff run signoff/dpe.toml -j $(SIGNOFF_CORES) --out build/signoff/dpe $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-fails check-cases || status=1; \
+	wait $$huf || { status=1; tail -20 build/huf_layout.log; }; \
 	$(MAKE) --no-print-directory signoff-huf || status=1; \
 	exit $$status
 
