@@ -133,7 +133,12 @@ if { !$patched } {
   }
   utl::info FLW 998 "ECO: $driven nets over the limits take a buffer beside their driver."
 
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
+
+  # The setup margin covers the routes of the nets that the repairs change, which the resizer
+  # estimates from placement: the estimate read +0.033 ns where sign-off read -0.094 ns after
+  # route-12's ECO, and +0.049 ns where the ECO's own extraction read -0.083 ns after the second
+  # pass of the two-pass ECO on route-12.
+  repair_timing -setup -setup_margin 0.12 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
