@@ -133,7 +133,6 @@ if { !$patched } {
   }
   utl::info FLW 998 "ECO: $driven nets over the limits take a buffer beside their driver."
 
-
   # The setup margin covers the routes of the nets that the repairs change, which the resizer
   # estimates from placement: the estimate read +0.033 ns where sign-off read -0.094 ns after
   # route-12's ECO, and +0.049 ns where the ECO's own extraction read -0.083 ns after the second
