@@ -148,8 +148,10 @@ endef
 # (make huf-synth, eco/eco.mk) lands in the same folder and is kept.
 HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
 # The repair pass on the patched layout's own extraction; run huf-1 was made without it
-# (HUF_REPAIR=0), for lack of time.
+# (HUF_REPAIR=0), for lack of time. Its setup margin is smaller than the base's, since each
+# cell that it changes counts against the ECO limit of 400.
 HUF_REPAIR ?= 1
+HUF_SETUP_MARGIN = 0.05
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
@@ -162,7 +164,7 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish

@@ -136,8 +136,13 @@ if { !$patched } {
   # The setup margin covers the routes of the nets that the repairs change, which the resizer
   # estimates from placement: the estimate read +0.033 ns where sign-off read -0.094 ns after
   # route-12's ECO, and +0.049 ns where the ECO's own extraction read -0.083 ns after the second
-  # pass of the two-pass ECO on route-12.
-  repair_timing -setup -setup_margin 0.12 -repair_tns 100 -skip_buffer_removal -verbose
+  # pass of the two-pass ECO on route-12. The stepping's repair pass sets a smaller one
+  # (DPE_ECO_SETUP_MARGIN), since every cell that it changes counts against the ECO's limit.
+  set setup_margin 0.12
+  if { [info exists ::env(DPE_ECO_SETUP_MARGIN)] } {
+    set setup_margin $::env(DPE_ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
