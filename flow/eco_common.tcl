@@ -260,6 +260,7 @@ proc dpe_repair_antennas { block } {
       lappend locked $inst
     }
   }
+  dpe_fill_diode_names $block
   repair_antennas -diode_only -ratio_margin 10
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -420,4 +421,39 @@ proc dpe_electrical_nets { block } {
   }
   utl::info FLW 997 "ECO: $violations pins over the slew or capacitance limit."
   return $nets
+}
+
+# Antenna diode names without gaps
+# The antenna repair names its diodes ANTENNA_N from the first free N up, and stops with a crash
+# when it meets a name in use (in dbInst::getBBox, after a removed diode left a gap). The
+# diodes with the highest numbers take the free names below them.
+proc dpe_fill_diode_names { block } {
+  set used [dict create]
+  set high 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^ANTENNA_(\d+)$} [$inst getName] -> number] } {
+      dict set used $number $inst
+      set high [expr {max($high, $number)}]
+    }
+  }
+  set low 1
+  set renamed 0
+  for {} { $high > $low } { incr high -1 } {
+    if { ![dict exists $used $high] } {
+      continue
+    }
+    while { $low < $high && [dict exists $used $low] } {
+      incr low
+    }
+    if { $low >= $high } {
+      break
+    }
+    [dict get $used $high] rename ANTENNA_$low
+    dict set used $low [dict get $used $high]
+    dict unset used $high
+    incr renamed
+  }
+  if { $renamed } {
+    utl::info FLW 999 "ECO: $renamed antenna diodes renamed into the gaps that removed ones left."
+  }
 }

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 set violations [check_antennas]
 utl::info FLW 983 "ECO: $violations nets over the antenna rule before the changes."
 if { $violations } {
+  dpe_fill_diode_names $block
   repair_antennas -diode_only -ratio_margin 10
 }
 foreach inst $locked {
