@@ -221,6 +221,16 @@ until the layout is extracted.
      - 23, 0, 30 after rounds 1 to 3; 57 antenna nets after round 2
      - n/a
      - huf-1.rst
+   * - route-13
+     - aa4ac26
+     - clean rebuild at 82a8a25 to detailed route, two-pass ECO at 75e1a4e (repeaters on nets over a limit, stray clock sinks moved), fill, GDS; whole sign-off
+     - -0.018 (sign-off, extracted)
+     - -0.018
+     - +0.016 (sign-off, fast)
+     - 0 (global route, all layers)
+     - 0 router violations; 0 antenna nets; drc clean (main rules)
+     - 0.875
+     - route-13.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

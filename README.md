@@ -8,34 +8,24 @@ interface at one word a cycle. It is built flat in IHP SG13G2 at 120 MHz with Op
 and the project's own Tcl hooks. The second stepping, `dpe_huf`, adds hit-under-fill (a sector
 that has landed hits while the rest of its line fills) as a functional ECO on the routed base.
 
-<img src="runs/route-12.png" alt="Routed layout of dpe, run route-12" width="480">
+<img src="runs/route-13.png" alt="Routed layout of dpe, run route-13" width="480">
 
 ## Release 1.0
 
-Release 1.0 is this commit's tree. The base stepping's figures come from run route-12, whose
-flow ran at b94ba16 and whose ECO ran at 2e3deed, and the second stepping's from its bench and
-synthesis (run ci-6) and its unfinished layout run huf-1 (runs table in `runs/index.rst`).
-**Neither stepping is signed off.**
+Release 1.0 is this commit's tree. The base stepping's figures come from run route-13, a clean
+rebuild whose flow ran from a clean checkout (82a8a25, the same flow scripts as b94ba16) and
+whose two-pass ECO ran at 75e1a4e, judged by `make signoff` on that checkout (runs table in
+`runs/index.rst`). **Neither stepping is signed off.**
 
-- `dpe`, the base, was rebuilt from a clean checkout (b94ba16) through detailed routing, and its
-  final layout is the ECO on that routed database, made with the ECO scripts of 2e3deed (run
-  route-12). `signoff run signoff/dpe.toml --record` ended in **SIGNOFF OPEN** with 26 checks
-  passing, drc, lvs, equiv, ir, power, antenna, clocks, crossings and gatesim among them, and
-  three misses that stand in `signoff/pending` with their figures and causes: setup at the slow
-  corner (-0.094 ns on 2 of 12,277 endpoints), slew and capacitance (34 and 11 pins at slow), and one spare tie net that
-  the route left open (`parasitics`). The project's clock check misses the skew target by 4 ps
-  at slow (0.704 ns against 0.7).
-- The ECO scripts changed after that layout was made: open nets are routed again (6cb708a),
-  guides are kept for a later ECO (bdface2), and touched nets lose their wires before the
-  global route (e0e8c5d). `make eco` on this tree therefore does not give exactly route-12's
-  layout, and it has not been run with them on the base.
-- `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on route-12's
-  final database, made by `make huf`. Run huf-1 (`HUF_REPAIR=0`, with ECO scripts that were
-  mended between its rounds, up to 3732a8b) put the patch in within the frozen limits (136
-  cells added against 400), but the routing of its nets had not converged when this release was
-  cut (round 4 of 6), so the stepping has no GDS, no views and no sign-off run (run record
-  huf-1). Its RTL, bench and synthesis pass CI (run ci-6), and the same patch on the placed
-  base proved equivalent to the stepping's synthesis (run huf-patch-1).
+- `dpe`, the base, ended in SIGNOFF FAIL with 26 checks passing (drc, lvs, equiv, ir, power,
+  antenna, clocks, crossings, gatesim, mutants and coverage among them). `parasitics` failed only
+  on a pending row that no longer applied (no net is open any more), which has gone since.
+  Two misses of under 20 ps stand in `signoff/pending` with their causes: setup at the slow
+  corner (-0.018 ns on 1 of 12,277 endpoints) and slew on one pin at slow (2.522 ns against
+  2.507). The project's clock check misses the skew target by 4 ps at slow (0.704 ns against
+  0.7). The other project checks pass.
+- `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on
+  route-13's final database, made by `make huf`; see its run record for how far it got.
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -43,35 +33,34 @@ rules were not checked, and the block holds no metal fill.
 
 ## Targets
 
-Figures of `dpe` are from run route-12 (sign-off's own extraction, and the project's checks on
+Figures of `dpe` are from run route-13 (sign-off's own extraction, and the project's checks on
 the final database with that extraction), and those of `dpe_huf` from its patched bench and
-synthesis (run ci-6), since its layout run huf-1 did not end, so its layout figures are not
-measured. Misses are in bold.
+synthesis (run ci-6) and its layout run. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.094 ns: missed** (2 of 12,277 endpoints, 0.168 ns in all); +1.750 ns at typical, +2.487 ns at fast | not measured |
-| Hold, every corner and mode | WNS >= 0 | +0.003 ns at fast, +0.110 ns at typical, +0.199 ns at slow | not measured |
-| Firmware clock | 60 MHz | +8.143 ns of setup at slow, +0.131 ns of hold at fast | not measured |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | not measured |
+| Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | not measured |
+| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | not measured |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 34,131 cells in the synthesized netlist (sign-off) | not measured |
-| ECO cells added, moved or resized | at most 400 | n/a | 136 added by the patch (huf-1, before routing) |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | not measured |
+| ECO cells added, moved or resized | at most 400 | n/a | 136 added by the patch (huf-2, before its repair pass) |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured |
-| Core-clock insertion delay | at most 3.0 ns | 2.885, 1.942 and 1.404 ns at slow, typical and fast | not measured |
-| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.527 and 0.418 ns at typical and fast; sign-off's port skew 0.331 ns (limit 0.5) | not measured |
-| Clock slew | Liberty limits; sign-off's 150 ps | 123.8 ps at typical, none over | not measured |
+| Core-clock insertion delay | at most 3.0 ns | 2.887, 1.945 and 1.406 ns at slow, typical and fast | not measured |
+| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.529 and 0.420 ns at typical and fast; sign-off's port skew 0.377 ns | not measured |
+| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | not measured |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe` |
-| Static IR drop | within 3% per rail | 0.14% (VDD), 0.18% (VSS) | not measured |
+| Static IR drop | within 3% per rail | 0.18% | not measured |
 | Detailed route | no violations | none | not measured |
-| Slew, capacitance | Liberty limits | **34 pins over slew and 11 over capacitance at slow, 12 and 3 at typical, 2 over capacitance at fast: missed** | not measured |
+| Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | not measured |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured |
 | LVS | clean | clean | not measured |
 | Antennas | clean | clean (0 nets) | not measured |
-| Extraction complete | every net | **1 spare tie net open** (`spare_bank2_low`) | not measured |
+| Extraction complete | every net | every net | not measured |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | the patch on the placed base to the stepping's synthesis, 5,550 registers (huf-patch-1); no final netlist |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | the patch on the placed base to the stepping's synthesis, 5,550 registers (huf-patch-1); no final netlist judged |
 | Scan flush | every chain | nine chains in 1,388 shifts | not measured |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured |
 | Power on the workload run | reported | 45.1 mW at typical | not measured |
@@ -132,39 +121,26 @@ minutes, over the 20 that CI aims at.
 Neither stepping is signed off. What stands between `dpe` and sign-off (each in
 `signoff/pending`):
 
-- Setup at the slow corner misses by 0.094 ns on 2 endpoints (`u_host_write/fsm[2]` to
-  `u_directory/pf_res_ready`), where `u_directory/_17393_` (`sg13g2_a221oi_1`) drives 0.104 pF
-  after the ECO routed its net again (run route-12). The ECO repairs on the extraction of the
-  routed database with placement estimates for the nets that it changes, and reached +0.033 ns
-  there; the changed nets came out longer once routed. Four attempts are recorded: the flow's
-  own repairs (route-10, -0.200 ns), the ECO with new guides for every neighbour (route-11,
-  -0.536 ns) and with new guides for changed nets (route-12's first ECO, -0.405 ns), and the ECO
-  that keeps old routes (route-12, -0.094 ns). A second repair pass on the ECO's own
-  extraction, as `make huf` runs for the stepping, is the next step.
-- 34 pins over the slew limit and 11 over the capacitance limit at slow, for the same reason:
-  the worst are an antenna net that the ECO routed again (`fanout9280`, 3.486 ns against 2.507)
-  and the host write engine's bank data registers, whose nets run across the bank row
-  (`u_host_write/bank_data[16]`, 521 fF against 300).
-- `spare_bank2_low`, a spare tie net, was left open by the detailed route (the extraction
-  reaches the tie cell but not three spare inputs). The ECO now routes open nets again, but
-  route-12's ECO predates that.
-- The project's clock check reads 0.704 ns of skew at slow against 0.7 ns (route-10 read 0.643 ns
-  on the flow's extraction); sign-off's port skew passes.
-- The hand-off views of `dpe` could not be written from route-12: `make views` stops at the slow
-  Liberty model, since sign-off's extraction leaves the four pins of `spare_bank2_low` without
-  parasitics and the views' script refuses a model with unannotated loaded pins. The GDS, LEF,
-  netlists and pin list were written.
+- Setup at the slow corner misses by 0.018 ns on 1 endpoint (`u_task_table/exec_read_first` to
+  `u_directory/res_pin`, run route-13). The ECO repairs with placement estimates for the nets
+  that it changes, and their routes cost some paths more than its margin of 0.12 ns. Five
+  attempts are recorded: the flow's own repairs (route-10, -0.200 ns), the ECO with new guides
+  for every neighbour (route-11, -0.536 ns) and for changed nets (route-12's first ECO,
+  -0.405 ns), the ECO that keeps old routes (route-12, -0.094 ns), and the two-pass ECO
+  (route-13, -0.018 ns). A third pass on the final extraction is the next step.
+- One pin over the slew limit at slow, `u_read_return/u_merge_drain/_507_/A` at 2.522 ns
+  against 2.507 (route-12 had 34 pins over slew and 11 over capacitance), for the same reason.
+- The project's clock check reads 0.704 ns of skew at slow against 0.7 ns. Moving twelve
+  registers that lay far from their clock leaf (route-13) did not change it, since the latest
+  branch arrives late above its leaf. Sign-off's port skew passes.
 - `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
-  The stricter antenna deck (`make antenna-strict`) marks four gate areas on route-12's GDS,
-  none beside an SRAM (run record route-12); they were not traced to their cells.
+  The stricter antenna deck (`make antenna-strict`) marked four gate areas on route-12's GDS,
+  none beside an SRAM; it was not run on route-13's.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
-  ports (one of 30 on `dpe` in route-12's sign-off run, two of 30 on `dpe_huf`).
+  ports (one of 30 on `dpe` in route-13's sign-off run, two of 30 on `dpe_huf`).
 
-`dpe_huf` has no layout yet (`dpe_huf:*` in `signoff/pending`): run huf-1's routing of the patch
-  left 23, 0 and 30 router violations after its first three rounds and 57 antenna nets after the
-  second, and its fourth round started from a new global route of 211 nets at 21,837 violations.
-  Three faults of the ECO's rounds showed up on the way and are fixed in the scripts (nets left
-  without guides or wires), and the base's final database now keeps its guides, so that the next
-  attempt can route the patch's neighbours along their old routes.
+`dpe_huf` has no sign-off result in this release (`dpe_huf:*` in `signoff/pending`). Its layout
+run huf-2 started from route-13's final database inside `make signoff`; its record says how far
+it got.
