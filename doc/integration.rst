@@ -12,9 +12,9 @@ registers are given in *Dunstable-DPE interface*, and the block's structure in
 *Dunstable-DPE specification*. These notes give what the chip has to provide
 and match.
 
-Figures are from run route-12 of the base revision unless a row says
-otherwise. Layout figures of ``dpe_huf`` are not given yet, because its ECO has
-not produced a layout.
+Figures are from run route-13 of the base revision unless a row says
+otherwise. Layout figures of ``dpe_huf`` are not given, because its ECO has
+not been judged by sign-off.
 
 Pins
 ----
@@ -136,21 +136,29 @@ mean is the figure to balance to.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.356
-     - 1.540
-     - 1.073
+     - 2.353
+     - 1.538
+     - 1.072
    * - ``clk`` insertion delay (clock check)
-     - 2.885
-     - 1.942
-     - 1.404
+     - 2.887
+     - 1.945
+     - 1.406
    * - ``clk`` skew (clock check)
      - 0.704
-     - 0.527
-     - 0.418
+     - 0.529
+     - 0.420
+   * - ``clk`` clock tree arcs of the Liberty views, min to max
+     - 1.862 to 2.522
+     - 1.235 to 1.741
+     - 0.882 to 1.278
    * - ``fw_clk`` mean arrival at the registers (sign-off)
      - 0.783
-     - 0.498
-     - 0.336
+     - 0.499
+     - 0.337
+   * - ``fw_clk`` clock tree arcs of the Liberty views, min to max
+     - 0.683 to 0.721
+     - 0.438 to 0.466
+     - 0.298 to 0.319
 
 The mean arrivals are sign-off's figures on its own extraction. The insertion
 delay and skew come from the project's clock check (``scripts/clock_tree.tcl``)
@@ -158,12 +166,13 @@ on the final database with the same extraction, and are the same in both
 modes. The specification limits the ``clk`` insertion delay to 3.0 ns and the
 skew to 0.7 ns. The insertion delay is within its limit at every corner, but
 the skew at slow is 0.704 ns, 4 ps over the limit, between
-``u_host_read/line_index[14]`` and ``g_bank[6].u_bank/issued_tag[1]``, so the
-clock check fails on route-12. Sign-off's own clock figures give 0.664 ns of
-skew. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
-chip's timing reads from the Liberty views, were not measured on route-12,
-because its Liberty views were not written (see Timing views). ``fw_clk`` has
-no insertion-delay target. In scan shift both clocks run at 25 MHz.
+``u_host_read/line_index[14]`` and ``g_bank[9].u_bank/rtag[0]``, so the
+clock check fails on route-13. Sign-off's own clock figures give 0.665 ns of
+skew. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs are what the
+chip's timing reads from the Liberty views. Their maximum at slow (2.522 ns)
+lies below the clock check's latest arrival (2.887 ns); the difference was not
+traced, so the chip should balance to the clock check's figures and take the
+arcs for timing only. ``fw_clk`` has no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
 Timing views
 ------------
@@ -191,14 +200,11 @@ them.
    * - ``dpe_fast.lib``
      - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
 
-The Liberty views of route-12 have not been written. ``make views`` stops at
-the slow model, because sign-off's extraction leaves four pins of the spare tie
-net ``spare_bank2_low`` without parasitics (the net is open in the layout). The
-clock-to-output arcs of route-12 were therefore not measured. The arcs count
-from the clock pin and include the tree, so they are compared with the chip's
-own tree at the neighbours, not with the port budgets alone. Timed on
-sign-off's extraction at slow, the tightest output of route-12 is
-``drain0_line[1]``, which meets its 3.3 ns budget with 0.349 ns to spare.
+On route-13 the models hold 303 clock-to-output arcs each, from 1.141 to
+6.152 ns at slow, 0.724 to 4.032 ns at typical and 0.488 to 2.805 ns at fast,
+and every arc reads slow > typical > fast. The arcs count from the clock pin
+and include the tree, so they are compared with the chip's own tree at the
+neighbours, not with the port budgets alone.
 
 For setup the chip's timing reads ``dpe_slow.lib`` with the slow corner of its
 own cells, and for hold ``dpe_fast.lib`` with the fast corner. Each model
@@ -295,8 +301,8 @@ block at fewer points than the IR-drop figure assumes.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their
 drops add. This level takes 3% of the supply per rail, measured from the feed
-points to any cell or macro pin in the block, and sign-off measured 0.176%
-(2.117 mV, on ``VSS``) on the workload run of route-12, with 0.138% on
+points to any cell or macro pin in the block, and sign-off measured 0.177%
+(2.12 mV, on ``VSS``) on the workload run of route-13, with 0.14% on
 ``VDD``. The chip's own drop from its pads to the feed points comes on top of
 that and has to fit in the chip's share.
 
@@ -304,7 +310,7 @@ Where the chip's TopMetal2 straps are wider than 5 um and run side by side for
 more than 50 um, the kit's TM2.bR rule asks for 5 um between them. That
 spacing is the chip's to keep, since the block has no TopMetal2. The
 project's layout check (``scripts/layout_rules.tcl``) found no shape on
-TopMetal2 or TopVia2 in the final database of route-12, and it holds the
+TopMetal2 or TopVia2 in the final database of route-13, and it holds the
 block's own TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1,
 none is wider than 5 um, so no side-by-side run needs the wider spacing.
 
@@ -325,14 +331,13 @@ The chip's router sees these areas and must keep the ratio of its own wire on
 each pin within the kit's rules.
 
 The LEF does not carry the block's own wire between pin and gate, which counts
-towards the same ratio. Sign-off's antenna check on route-12 finds no net over
-the rule. ``host_rd_ready``, the one port net over it in route-10, now has a
-diode (``ANTENNA_2805``) beside its input buffer ``input6864``. The chip's
-antenna check must still run on the merged GDS, block included. A stricter
-copy of the kit's antenna deck, which also counts a driver that only a higher
-metal joins (``make antenna-strict``), marks four gate areas inside the block
-on route-12 and none within 5 um of an SRAM, so the SRAM pins are clean under
-it too.
+towards the same ratio. Sign-off's antenna check on route-13 finds no net over
+the rule. ``host_rd_ready``, the one port net over it in route-10, has a
+diode beside its input buffer. The chip's antenna check must still run on the
+merged GDS, block included. A stricter copy of the kit's antenna deck, which
+also counts a driver that only a higher metal joins (``make antenna-strict``),
+marked four gate areas inside the block on route-12 and none within 5 um of an
+SRAM. It was not run on route-13.
 
 Metal fill and density
 ----------------------
@@ -368,9 +373,9 @@ configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
 (``[frozen]``) and that the ECO adds, moves or resizes at most 400 cells. The
 chip can therefore swap the views of one stepping for the other without
 changing its floorplan, power grid or clock tree, but it must take every view
-of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ. The
-hit-under-fill ECO has not produced a layout yet, so none of the layout
-figures above is measured on ``dpe_huf``.
+of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ.
+None of the layout figures above is measured on ``dpe_huf``, whose layout has
+not been judged by sign-off.
 
 The ports, budgets, formats, register map and reset lengths are those of the
 base. Firmware and the neighbours see these differences, given in full in
