@@ -289,3 +289,7 @@ ci-7 is the same sequence on a clean clone of commit 6d78d5c, this release's scr
 runs it on an otherwise idle machine. It passed all eight steps in 28 minutes, over the
 20 minutes that CI aims at, since the base's and the stepping's sign-off groups (about 14
 minutes each with mutants) now run beside the flow.
+
+ci-8 is the same sequence on a clean clone of commit 07a8dc8, with the two-pass ECO scripts,
+run as CI runs it (``env -i``, an empty ``HOME``) beside run huf-2's routing, which held 12 of
+the 15 cores. It passed all eight steps in 35 minutes.
