@@ -231,6 +231,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules)
      - 0.875
      - route-13.rst
+   * - huf-2
+     - aa4ac26 with eco/dpe_huf_rtl.patch
+     - the stepping's gate patch on route-13's final database, six routing rounds, fill, GDS, without the repair pass; sign-off in parts
+     - -23.496 (sign-off, extracted)
+     - -2182
+     - -0.003 (sign-off, fast)
+     - n/a (global route of the patch's nets only)
+     - 0 router violations; 1 antenna net
+     - n/a
+     - huf-2.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

@@ -22,13 +22,13 @@ extra_rules = false
 # Frozen from the base revision's final layout
 # Macros, pins and the clock tree stay as they are. Placement holds every other cell too, except
 # where the ECO works: the directory loses the logic that its new hit condition leaves without
-# loads, with that logic's antenna diodes, the bank arbiters take their spare flops under new
-# names, and filler cells give way to the new cells.
+# loads, and the bank arbiters take their spare flops under new names. Run huf-2 moved, removed
+# and renamed no diode and no filler cell, and the check refuses a name that matches no change.
 [frozen]
 start = "build/dpe/results/ihp-sg13g2/dpe/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*", "ANTENNA_*", "antenna_*", "FILLER_*"]
-reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and its diodes, renames the spare flops that become the arbiters' turn flags, and places new cells in the fill"
+except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*"]
+reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn flags"
 
 # Cells that the ECO adds, moves or resizes, together
 [[goal]]
