@@ -14,8 +14,10 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 Release 1.0 is this commit's tree. The base stepping's figures come from run route-13, a clean
 rebuild whose flow ran from a clean checkout (82a8a25, the same flow scripts as b94ba16) and
-whose two-pass ECO ran at 75e1a4e, judged by `make signoff` on that checkout (runs table in
-`runs/index.rst`). **Neither stepping is signed off.**
+whose two-pass ECO ran at 75e1a4e, judged by `make signoff` on that checkout, and the second
+stepping's from run huf-2 on route-13's final database, which was finished and judged by hand
+in parts as its record says (runs table in `runs/index.rst`). The release is therefore not
+one unbroken `make signoff` of both levels. **Neither stepping is signed off.**
 
 - `dpe`, the base, ended in SIGNOFF FAIL with 26 checks passing (drc, lvs, equiv, ir, power,
   antenna, clocks, crossings, gatesim, mutants and coverage among them). `parasitics` failed only
@@ -25,7 +27,14 @@ whose two-pass ECO ran at 75e1a4e, judged by `make signoff` on that checkout (ru
   2.507). The project's clock check misses the skew target by 4 ps at slow (0.704 ns against
   0.7). The other project checks pass.
 - `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on
-  route-13's final database, made by `make huf`; see its run record for how far it got.
+  route-13's final database (run huf-2). `make huf` routed the patch to no router violation in
+  six rounds, but its repair pass on the patched layout's extraction was stopped for lack of
+  time, and the layout was finished from the patch pass alone, as `HUF_REPAIR=0` does. Sign-off
+  ran in parts (`--only`): equivalence to the stepping's synthesis, the frozen check (136 cells
+  against 400, clock tree, pins and placement unchanged), routing, clocks, grid and power pass;
+  setup fails by 23.5 ns at slow, 708 pins are over the slew limit and one net over the antenna
+  rule, all on patch nets that the repair pass exists to buffer. The bench, coverage and
+  mutants of the stepping pass in CI (run ci-8).
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -39,28 +48,28 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | not measured |
-| Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | not measured |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
+| Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
 | Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | not measured |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | not measured |
-| ECO cells added, moved or resized | at most 400 | n/a | 136 added by the patch (huf-2, before its repair pass) |
+| ECO cells added, moved or resized | at most 400 | n/a | 136 (sign-off frozen check, huf-2); 77 antenna diodes besides |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured |
 | Core-clock insertion delay | at most 3.0 ns | 2.887, 1.945 and 1.406 ns at slow, typical and fast | not measured |
 | Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.529 and 0.420 ns at typical and fast; sign-off's port skew 0.377 ns | not measured |
-| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | not measured |
-| Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe` |
+| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | none over (sign-off `clocks`) |
+| Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
 | Static IR drop | within 3% per rail | 0.18% | not measured |
-| Detailed route | no violations | none | not measured |
-| Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | not measured |
+| Detailed route | no violations | none | none |
+| Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | **708 pins over slew and 149 over capacitance at slow: missed** |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured |
 | LVS | clean | clean | not measured |
-| Antennas | clean | clean (0 nets) | not measured |
-| Extraction complete | every net | every net | not measured |
+| Antennas | clean | clean (0 nets) | **1 net over the rule** (`g_bank[9].sram_addr[5]`) |
+| Extraction complete | every net | every net | every net |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | the patch on the placed base to the stepping's synthesis, 5,550 registers (huf-patch-1); no final netlist judged |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`, huf-2) |
 | Scan flush | every chain | nine chains in 1,388 shifts | not measured |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured |
 | Power on the workload run | reported | 45.1 mW at typical | not measured |
@@ -141,6 +150,14 @@ Neither stepping is signed off. What stands between `dpe` and sign-off (each in
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
   ports (one of 30 on `dpe` in route-13's sign-off run, two of 30 on `dpe_huf`).
 
-`dpe_huf` has no sign-off result in this release (`dpe_huf:*` in `signoff/pending`). Its layout
-run huf-2 started from route-13's final database inside `make signoff`; its record says how far
-it got.
+`dpe_huf` (`dpe_huf:*` in `signoff/pending`, run huf-2):
+
+- The repair pass of `make huf` did not run, so the patch's new nets are unbuffered: a spare
+  `nor2_1` beside bank 10 drives 1.073 pF across the banks, setup misses by 23.5 ns at slow,
+  708 pins are over the slew limit, and hold misses by 3 ps at fast on two SRAM data pins.
+- One net, `g_bank[9].sram_addr[5]`, is over the antenna rule at its SRAM pin after the sixth
+  and last routing round.
+- Sign-off's bench, coverage, mutants, gatesim and rtl groups were not run on the stepping's
+  layout; the project's checks on it are listed in its run record with what ran.
+- Views of the stepping were not written (`make views-huf`); the base's were
+  (`make views-base` on route-13: every clock-to-output arc ordered slow > typical > fast).
