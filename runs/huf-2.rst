@@ -100,3 +100,29 @@ from ``signoff/dpe_huf.toml``, and ``signoff run --only frozen,goals`` with it t
 out). The timing and electrical misses are the unrepaired patch nets
 described above. The antenna net is the one that the last round's diode did not mend, on an
 SRAM address pin.
+
+The project's checks on the finished layout, with sign-off's extraction of it, passed the scan
+flush (nine chains in 1,388 shifts, the spare flops that became the banks' turn flags
+included), the four-state reset (43 control outputs known on the final netlist; the
+synthesized netlist that the check also read was the base's, not the stepping's) and the
+layout rules (56.6% routed). The clock check failed::
+
+   clock_tree: func slow: 5529 sinks of clk (0 stopped), insertion delay 2.976 ns at
+     g_bank[9].u_bank/rtag[0]$_DFF_PN0_/CLK, skew 0.774 ns
+   clock_tree: func slow: OVER: skew 0.774 ns over 0.7 ns
+
+The clock tree's cells, places and sinks are unchanged (sign-off's frozen check), so the 89 ps
+that the latest sink lost against route-13 come from wires: the rounds route again every net
+in a router violation, and clock nets beside the patch, such as ``capture_root_8_net``, were
+among them. This was not traced further.
+
+What failed or went unchecked
+-----------------------------
+
+- The repair pass of ``make huf`` was not run, and the setup, slew, capacitance and fanout
+  misses above are its work.
+- One net stays over the antenna rule after the sixth and last round.
+- DRC and LVS ran in a sign-off run of their own (``build/signoff/dpe_huf_drc``), which had
+  not ended when this record was written.
+- Sign-off's bench, coverage, mutants, gatesim and rtl groups did not run on this layout.
+- The stepping's views were not written.

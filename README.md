@@ -50,17 +50,17 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 |---|---|---|---|
 | Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
 | Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
-| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | not measured |
+| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | not measured separately; the run's worst setup and hold are on `clk` |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | not measured |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the final netlist (sign-off) |
 | ECO cells added, moved or resized | at most 400 | n/a | 136 (sign-off frozen check, huf-2); 77 antenna diodes besides |
-| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | not measured |
-| Core-clock insertion delay | at most 3.0 ns | 2.887, 1.945 and 1.406 ns at slow, typical and fast | not measured |
-| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.529 and 0.420 ns at typical and fast; sign-off's port skew 0.377 ns | not measured |
-| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | none over (sign-off `clocks`) |
+| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.6% routed |
+| Core-clock insertion delay | at most 3.0 ns | 2.887, 1.945 and 1.406 ns at slow, typical and fast | 2.976 ns at slow (clock check, huf-2) |
+| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.529 and 0.420 ns at typical and fast; sign-off's port skew 0.377 ns | **0.774 ns at slow: missed** (clock check, huf-2); sign-off's port skew 0.441 ns |
+| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | 125.9 ps at typical, none over (sign-off `clocks`) |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
-| Static IR drop | within 3% per rail | 0.18% | not measured |
+| Static IR drop | within 3% per rail | 0.18% | 0.19% |
 | Detailed route | no violations | none | none |
 | Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | **708 pins over slew and 149 over capacitance at slow: missed** |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured |
@@ -70,9 +70,9 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
 | Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`, huf-2) |
-| Scan flush | every chain | nine chains in 1,388 shifts | not measured |
-| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | not measured |
-| Power on the workload run | reported | 45.1 mW at typical | not measured |
+| Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn flags included |
+| Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
+| Power on the workload run | reported | 45.1 mW at typical | 46.5 mW at typical |
 
 ## Layout of the repository
 
