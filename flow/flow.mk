@@ -147,8 +147,8 @@ endef
 # pass on its own extraction as for the base, fill and GDS. The patched RTL's synthesis
 # (make huf-synth, eco/eco.mk) lands in the same folder and is kept.
 HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
-# The repair pass on the patched layout's own extraction; run huf-1 was made without it
-# (HUF_REPAIR=0), for lack of time. Its setup margin is smaller than the base's, since each
+# The repair pass on the patched layout's own extraction; runs huf-1 and huf-2 were finished
+# without it (HUF_REPAIR=0), for lack of time. Its setup margin is smaller than the base's, since each
 # cell that it changes counts against the ECO limit of 400.
 HUF_REPAIR ?= 1
 HUF_SETUP_MARGIN = 0.05
