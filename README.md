@@ -50,7 +50,7 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 |---|---|---|---|
 | Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
 | Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
-| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | not measured separately; the run's worst setup and hold are on `clk` |
+| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the final netlist (sign-off) |
@@ -63,8 +63,8 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 | Static IR drop | within 3% per rail | 0.18% | 0.19% |
 | Detailed route | no violations | none | none |
 | Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | **708 pins over slew and 149 over capacitance at slow: missed** |
-| DRC | clean | clean on the kit's main rules; extra and density rules not run | not measured |
-| LVS | clean | clean | not measured |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | run started, not ended at this release (huf-2) |
+| LVS | clean | clean | run started, not ended at this release (huf-2) |
 | Antennas | clean | clean (0 nets) | **1 net over the rule** (`g_bank[9].sram_addr[5]`) |
 | Extraction complete | every net | every net | every net |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
