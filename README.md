@@ -32,8 +32,8 @@ one unbroken `make signoff` of both levels. **Neither stepping is signed off.**
   time, and the layout was finished from the patch pass alone, as `HUF_REPAIR=0` does. Sign-off
   ran in parts (`--only`): equivalence to the stepping's synthesis, the frozen check (136 cells
   against 400, clock tree, pins and placement unchanged), routing, clocks, grid and power pass;
-  setup fails by 23.5 ns at slow, 708 pins are over the slew limit and one net over the antenna
-  rule, all on patch nets that the repair pass exists to buffer. The bench, coverage and
+  setup fails by 23.5 ns at slow and 708 pins are over the slew limit, on patch nets that the
+  repair pass exists to buffer, and one net is over the antenna rule. The bench, coverage and
   mutants of the stepping pass in CI (run ci-8).
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
