@@ -91,6 +91,11 @@ groups were not run here; CI runs bench, coverage and mutants on the patched RTL
              g_bank[9].u_sram/u_macro/A_ADDR[5] (ratio 1739.18, at most 200.00)
    PASS  routing, grid, macros, power, clocks, corners, crossings, structure, sdc, constrained
 
+DRC and LVS, in the run of their own, both passed::
+
+   PASS  drc          3 of 3 items passed, 1681 s
+   PASS  lvs          11 of 11 items passed, 2246 s
+
 The patched netlist is proved equivalent to the stepping's synthesis, and the clock tree,
 pins, ports, outline and placement outside the directory and the bank arbiters are unchanged.
 ``frozen`` failed only because the configuration excepted diodes and filler cells, which this
@@ -122,7 +127,5 @@ What failed or went unchecked
 - The repair pass of ``make huf`` was not run, and the setup, slew, capacitance and fanout
   misses above are its work.
 - One net stays over the antenna rule after the sixth and last round.
-- DRC and LVS ran in a sign-off run of their own (``build/signoff/dpe_huf_drc``), which had
-  not ended when this record was written.
 - Sign-off's bench, coverage, mutants, gatesim and rtl groups did not run on this layout.
 - The stepping's views were not written.

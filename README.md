@@ -31,7 +31,8 @@ one unbroken `make signoff` of both levels. **Neither stepping is signed off.**
   six rounds, but its repair pass on the patched layout's extraction was stopped for lack of
   time, and the layout was finished from the patch pass alone, as `HUF_REPAIR=0` does. Sign-off
   ran in parts (`--only`): equivalence to the stepping's synthesis, the frozen check (136 cells
-  against 400, clock tree, pins and placement unchanged), routing, clocks, grid and power pass;
+  against 400, clock tree, pins and placement unchanged), drc (main rules), lvs, routing, clocks,
+  grid, power and ir pass;
   setup fails by 23.5 ns at slow and 708 pins are over the slew limit, on patch nets that the
   repair pass exists to buffer, and one net is over the antenna rule. The bench, coverage and
   mutants of the stepping pass in CI (run ci-8).
@@ -63,8 +64,8 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 | Static IR drop | within 3% per rail | 0.18% | 0.19% |
 | Detailed route | no violations | none | none |
 | Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | **708 pins over slew and 149 over capacitance at slow: missed** |
-| DRC | clean | clean on the kit's main rules; extra and density rules not run | run started, not ended at this release (huf-2) |
-| LVS | clean | clean | run started, not ended at this release (huf-2) |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules (huf-2) |
+| LVS | clean | clean | clean (huf-2) |
 | Antennas | clean | clean (0 nets) | **1 net over the rule** (`g_bank[9].sram_addr[5]`) |
 | Extraction complete | every net | every net | every net |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
