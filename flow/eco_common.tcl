@@ -457,3 +457,111 @@ proc dpe_fill_diode_names { block } {
     utl::info FLW 999 "ECO: $renamed antenna diodes renamed into the gaps that removed ones left."
   }
 }
+
+# Clock arrivals of each leaf of clk on the extraction, written by flow/eco_extract.tcl for the
+# pass that follows it: one line per leaf driver, its name with the earliest and the latest
+# arrival of its sinks in ns, at the slow corner (the latest of the corners loaded).
+proc dpe_write_leaf_arrivals { file } {
+  set latest -1e9
+  set earliest_all 1e9
+  set leaf_arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) > 1e6 } {
+      continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set earliest_all [expr {min($earliest_all, $arrival)}]
+    set driver ""
+    foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [[$term getInst] getName]
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    if { [dict exists $leaf_arrivals $driver] } {
+      lassign [dict get $leaf_arrivals $driver] earliest last
+      dict set leaf_arrivals $driver [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
+    } else {
+      dict set leaf_arrivals $driver [list $arrival $arrival]
+    }
+  }
+  if { [dict size $leaf_arrivals] == 0 } {
+    error "ECO: no clock arrival on the sinks of clk."
+  }
+  utl::info FLW 970 [format "ECO: sinks of clk from %.3f to %.3f ns, skew %.3f ns." \
+    $earliest_all $latest [expr {$latest - $earliest_all}]]
+  set output [open $file w]
+  dict for {driver span} $leaf_arrivals {
+    puts $output [list $driver {*}$span]
+  }
+  close $output
+}
+
+# Early clock leaves delayed on the extraction
+# The clock tree stage delays early leaves on its placement estimate (flow/cts_post.tcl); on
+# sign-off's extraction of run route-13 the skew of clk at slow still read 0.704 ns against its
+# limit of 0.7 ns, from 2.183 ns (u_regs/delaybuf_59_clk) to 2.887 ns (clkbuf_leaf_173_clk_regs).
+# Each leaf buffer whose earliest sink lies more than the window before the latest sink gets
+# buffers ahead of it, in its own place, as at the clock tree stage, so that the skew keeps a
+# margin for the routes of the pass. The arrivals are those that the pass's extraction wrote
+# (dpe_write_leaf_arrivals), and the buffers go in before the parasitics are read, since the
+# resizer stops on nets changed after that (EST-0104). Capture leaves are left as they are, since
+# their SRAM's clock pin sits on only one of them. Returns the number of buffers put in.
+proc dpe_trim_early_leaves { block file {window 0.65} {stage_delay 0.09} } {
+  set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+  set input [open $file]
+  set lines [split [string trim [read $input]] "\n"]
+  close $input
+  set latest -1e9
+  foreach line $lines {
+    if { [llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]] } {
+      error "ECO: unparsed line of $file: $line"
+    }
+    set latest [expr {max($latest, [lindex $line 2])}]
+  }
+  if { [llength $lines] == 0 } {
+    error "ECO: no leaf in $file."
+  }
+  set number 0
+  while { [$block findInst eco_trim_[expr {$number + 1}]] ne "NULL" } {
+    incr number
+  }
+  set first $number
+  foreach line $lines {
+    lassign $line name earliest last
+    set leaf [$block findInst $name]
+    if { $leaf eq "NULL" } {
+      error "ECO: no leaf driver $name of $file."
+    }
+    if { ![string match sg13g2_buf_* [[$leaf getMaster] getName]] || [string match capture_* $name] } {
+      continue
+    }
+    set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
+    set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set input [$leaf findITerm A]
+      set feed [$input getNet]
+      lassign [$leaf getLocation] x y
+      set trim_name eco_trim_[incr number]
+      set trim [odb::dbInst_create $block $buffer $trim_name]
+      $trim setLocation $x $y
+      $trim setPlacementStatus PLACED
+      set trim_net [odb::dbNet_create $block $trim_name]
+      $trim_net setSigType CLOCK
+      $input disconnect
+      $input connect $trim_net
+      [$trim findITerm X] connect $trim_net
+      [$trim findITerm A] connect $feed
+      set leaf $trim
+    }
+    if { $stages > 0 } {
+      utl::info FLW 971 [format "ECO: leaf %s (sinks from %.3f ns, latest %.3f ns) delayed by %d buffers." \
+        $name $earliest $latest $stages]
+    }
+  }
+  utl::info FLW 972 "ECO: [expr {$number - $first}] buffers ahead of early clock leaves."
+  return [expr {$number - $first}]
+}

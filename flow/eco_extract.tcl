@@ -36,6 +36,9 @@ foreach corner $::env(CORNERS) {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
+# Clock arrivals of the leaves, which the last pass of the base's ECO reads
+source [file join $::env(DPE_FLOW) eco_common.tcl]
+dpe_write_leaf_arrivals ${name}_leaves.txt
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {cap slew fanout} -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {cap slew fanout} -digits 3
 report_check_types -max_slew -max_capacitance -violators

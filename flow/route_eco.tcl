@@ -69,6 +69,12 @@ if { $patched } {
   source $::env(DPE_ECO_EDIT)
 }
 
+# Early clock leaves trimmed on the extraction's arrivals (dpe_trim_early_leaves), on the base's
+# last pass only, so that the repairs that follow see the new clock arrivals
+if { [info exists ::env(DPE_ECO_SKEW)] && $::env(DPE_ECO_SKEW) } {
+  dpe_trim_early_leaves $block $::env(RESULTS_DIR)/5_4_eco_before_leaves.txt
+}
+
 # Unchanged nets keep their extracted parasitics. The resizer estimates the nets that it changes
 # from placement: with global-route parasitics it stopped on routes that miss a pin, which a
 # global route of the routed database gives on a few nets (RSZ-0074, EST-0026).
