@@ -203,8 +203,11 @@ proc huf_cell { master name } {
   return $inst
 }
 
-# A new cell goes to the middle of the cells that it drives, or of its drivers where those are
-# all new and not placed yet, and the legalization of the ECO moves it to a free site.
+# A new cell goes to the middle of the pins that it drives, or of its drivers where those are
+# all new and not placed yet, and the legalization of the ECO moves it to a free site. An SRAM's
+# pin counts at its own place: with the macros left out, each bank's address multiplexers went
+# to the middle of their drivers, up to 600 um from the SRAM's address pins, and the patch's
+# nets needed 410 repeaters (runs huf-2 and huf-3).
 proc huf_place { inst } {
   foreach side {output input} {
     set points {}
@@ -213,25 +216,51 @@ proc huf_place { inst } {
         continue
       }
       foreach other [[$term getNet] getITerms] {
-        set cell [$other getInst]
-        if { $cell ne $inst && [$cell isPlaced] && ![[$cell getMaster] isBlock] } {
-          lappend points [$cell getLocation]
+        if { [$other getInst] ne $inst && [[$other getInst] isPlaced] } {
+          lassign [$other getAvgXY] found x y
+          if { $found } {
+            lappend points [list $x $y]
+          }
         }
       }
     }
     if { [llength $points] > 0 } {
-      set x 0
-      set y 0
-      foreach point $points {
-        incr x [lindex $point 0]
-        incr y [lindex $point 1]
-      }
-      $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-      $inst setPlacementStatus PLACED
+      huf_put $inst $points
       return 1
     }
   }
   return 0
+}
+
+# Places a cell at the middle of a list of points
+proc huf_put { inst points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  $inst setPlacementStatus PLACED
+}
+
+# Places of the pins of a cell's nets, other than its own, on the inputs or the outputs
+proc huf_pin_points { inst side } {
+  set points {}
+  foreach term [$inst getITerms] {
+    if { [$term getNet] eq "NULL" || [$term isOutputSignal] != ($side eq "output") } {
+      continue
+    }
+    foreach other [[$term getNet] getITerms] {
+      if { [$other getInst] ne $inst && [[$other getInst] isPlaced] } {
+        lassign [$other getAvgXY] found x y
+        if { $found } {
+          lappend points [list $x $y]
+        }
+      }
+    }
+  }
+  return $points
 }
 
 proc huf_connect { inst args } {
@@ -343,11 +372,24 @@ for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0
   huf_connect $tag D $granted
 
   # address of the host read on its turn
+  # Each bit comes from the branch of the host read address's buffer tree that already reaches
+  # this bank's own address logic, not from the tree's root beside the host read engine: from
+  # the root, 12 banks' multiplexers hung on one inverter across the die (run huf-2).
   for { set bit 0 } { $bit < 9 } { incr bit } {
+    set local ""
+    foreach term [huf_loads [lindex $rd_addr $bit]] {
+      if { [string first "$prefix/" [huf_plain [[$term getInst] getName]]] == 0 } {
+        set local [$term getNet]
+        break
+      }
+    }
+    if { $local eq "" } {
+      error "hit-under-fill patch: rd_addr\[$bit\] reaches no cell of $prefix"
+    }
     set address [huf_net "g_bank\[$bank\].sram_addr\[$bit\]"]
     set base_address [huf_cut_driver $address "$prefix/sram_addr_base\[$bit\]"]
     set gate [huf_cell sg13g2_mux2_1 "huf_bank${bank}_address_$bit"]
-    huf_connect $gate A0 $base_address A1 [lindex $rd_addr $bit] S $first X $address
+    huf_connect $gate A0 $base_address A1 $local S $first X $address
   }
 
   # next turn: a fill grant sets it, a host read grant clears it
@@ -368,26 +410,30 @@ if { [llength $host_first] != 12 } {
 # Grant copy
 # A host read goes ahead in exactly one bank when that bank's host_first is set, so their OR
 # is the copy's read-ahead term. The conflict terms of the two fills with the host read come
-# from the copy's own logic.
+# from the copy's own logic. The banks are ORed by SRAM column first (banks 0, 3, 6 and 9 share
+# one, as the floorplan stacks them), so that each first gate gathers one column's arbiters,
+# and the gates that cross the die have the stronger drive of their kind.
 set groups {}
-foreach start {0 4 8} {
+set group_gates {}
+foreach start {0 1 2} {
   set group [huf_new_net "read_ahead_n_$start"]
-  set gate [huf_cell sg13g2_nor4_1 "huf_read_ahead_$start"]
-  huf_connect $gate A [lindex $host_first $start] B [lindex $host_first [expr {$start + 1}]] \
-    C [lindex $host_first [expr {$start + 2}]] D [lindex $host_first [expr {$start + 3}]] Y $group
+  set gate [huf_cell sg13g2_nor4_2 "huf_read_ahead_$start"]
+  huf_connect $gate A [lindex $host_first $start] B [lindex $host_first [expr {$start + 3}]] \
+    C [lindex $host_first [expr {$start + 6}]] D [lindex $host_first [expr {$start + 9}]] Y $group
   lappend groups $group
+  lappend group_gates $gate
 }
 set read_ahead [huf_new_net read_ahead]
-set gate [huf_cell sg13g2_nand3_1 huf_read_ahead]
-huf_connect $gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] Y $read_ahead
+set read_ahead_gate [huf_cell sg13g2_nand3_1 huf_read_ahead]
+huf_connect $read_ahead_gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] Y $read_ahead
 set read_ahead_n [huf_new_net read_ahead_n]
-set gate [huf_cell sg13g2_and3_1 huf_read_ahead_n]
-huf_connect $gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] X $read_ahead_n
+set read_ahead_n_gate [huf_cell sg13g2_and3_2 huf_read_ahead_n]
+huf_connect $read_ahead_n_gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] X $read_ahead_n
 
 # host read grant
 set grant [huf_net {rd_gnt[0]}]
 set base_grant [huf_cut_driver $grant rd_gnt_base_0]
-set gate [huf_cell sg13g2_or2_1 huf_rd_gnt_0]
+set gate [huf_cell sg13g2_or2_2 huf_rd_gnt_0]
 huf_connect $gate A $base_grant B $read_ahead X $grant
 
 # fill grants, each held off where its bank is the host read's
@@ -675,6 +721,16 @@ while { [llength $unplaced] > 0 } {
     error "hit-under-fill patch: [llength $left] new cells have nowhere to go"
   }
   set unplaced $left
+}
+
+# The read-ahead gates sit between the arbiters and the grants: each column's gate at the middle
+# of its four arbiters' host_first drivers, and the two gates that join the columns at the
+# middle of the column gates and of the grants that they feed.
+foreach gate $group_gates {
+  huf_put $gate [huf_pin_points $gate input]
+}
+foreach gate [list $read_ahead_gate $read_ahead_n_gate] {
+  huf_put $gate [concat [huf_pin_points $gate input] [huf_pin_points $gate output]]
 }
 
 utl::info FLW 970 "Hit-under-fill patch: $::huf_added cells added, $::huf_renamed spare flops renamed,\
