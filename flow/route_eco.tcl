@@ -95,6 +95,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # a frozen placement.
 set unrepaired [dpe_snapshot $block]
 if { !$patched } {
+  # The resizer's incremental global route hooks into the database without filling the global
+  # router's net table, and the first size-up without a buffer inserted before it crashed there
+  # (SIGSEGV in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster, route-14's database). An
+  # empty incremental session fills the table first.
+  global_route -start_incremental
+  global_route -end_incremental
+
   # Nets over the limits on their extracted wires
   # The resizer buffers a net along its Steiner tree, which runs straight over the SRAMs, while
   # the routed wire goes round them: a broadcast from u_drain0 to four banks carried 1.1 pF on
@@ -149,7 +156,11 @@ if { !$patched } {
   if { [info exists ::env(DPE_ECO_SETUP_MARGIN)] } {
     set setup_margin $::env(DPE_ECO_SETUP_MARGIN)
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  # Pins are not swapped: a swap gives its nets placement estimates in place of their extracted
+  # wires, and on route-13's database the third pass's two swaps read +0.115 ns on the worst path
+  # (u_task_table/exec_read_first to u_directory/res_pin) that its routes gave back in full:
+  # -0.020 ns after, against -0.018 ns before. The path's gates are sized up instead.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
