@@ -156,6 +156,12 @@ HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
 # cell that it changes counts against the ECO limit of 400.
 HUF_REPAIR ?= 1
 HUF_SETUP_MARGIN = 0.05
+# Its setup repair works on the worst endpoint only. On run huf-4 a repair of every failing
+# endpoint added 102 buffers and sized 121 gates and still read -1.49 ns at slow: the patch's
+# grant path crosses the die twice in one cycle (directory result, host read engine, bank
+# arbiter, read-ahead OR, host read grant), which sizing does not mend, and with the patch's 136
+# and the repeaters of its long nets the cells passed the ECO limit of 400.
+HUF_REPAIR_TNS = 0
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
@@ -168,7 +174,7 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish

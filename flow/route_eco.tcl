@@ -160,7 +160,13 @@ if { !$patched } {
   # wires, and on route-13's database the third pass's two swaps read +0.115 ns on the worst path
   # (u_task_table/exec_read_first to u_directory/res_pin) that its routes gave back in full:
   # -0.020 ns after, against -0.018 ns before. The path's gates are sized up instead.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+  # The share of failing endpoints that the setup repair works on (DPE_ECO_REPAIR_TNS, percent):
+  # the stepping's repair pass works on the worst one only (flow/flow.mk says why).
+  set repair_tns 100
+  if { [info exists ::env(DPE_ECO_REPAIR_TNS)] } {
+    set repair_tns $::env(DPE_ECO_REPAIR_TNS)
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_buffer_removal -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
