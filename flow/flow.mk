@@ -76,13 +76,17 @@ finish: | $(DPE_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database (flow/route_eco.tcl), in a flow variant of its own, so that
 # the base result stays as the detailed router left it: repair on extracted parasitics, then
-# incremental routing of the touched nets, fill and GDS. It takes three passes: each pass's
+# incremental routing of the touched nets, fill and GDS. It takes four passes: each pass's
 # repairs estimate the nets that they change from placement, and those nets come out longer once
 # routed, so each further pass repairs on the extraction of the one before (after one pass,
 # setup -0.094 ns and 34 slew misses at slow at sign-off on run route-12; after two, -0.018 ns
 # and one slew miss on run route-13). The first pass also moves registers that lie far from
-# their clock leaf onto nearer leaves, and the last one delays early clock leaves on the
-# extraction (flow/eco_common.tcl): route-13's skew read 0.704 ns against 0.7 ns at slow.
+# their clock leaf onto nearer leaves, and the last two delay early clock leaves on the
+# extraction (flow/eco_common.tcl): route-13's skew read 0.704 ns against 0.7 ns at slow. The
+# last pass mends what the routes of the one before left, with a small setup margin, so that it
+# changes few cells: on route-15 a pass that sized two gates and added one hold buffer left
+# 6 pins over the slew limit on a net that its routes had moved.
+ECO_LAST_SETUP_MARGIN = 0.05
 # The ECO's router runs at a count of its own.
 ECO_CORES = 12
 # The ECO's extraction is sign-off's own, so its hold repair keeps only a small margin.
@@ -111,6 +115,8 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	$(call eco_pass,eco,5_4_pass1.odb,)
 	$(call eco_keep_pass,eco,pass2)
 	$(call eco_pass,eco,5_4_pass2.odb,,DPE_ECO_SKEW=1)
+	$(call eco_keep_pass,eco,pass3)
+	$(call eco_pass,eco,5_4_pass3.odb,,DPE_ECO_SKEW=1 DPE_ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN))
 	$(ORFS) FLOW_VARIANT=eco DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=eco do-finish
