@@ -241,6 +241,16 @@ until the layout is extracted.
      - 0 router violations; 1 antenna net
      - n/a
      - huf-2.rst
+   * - route-14
+     - aa4ac26
+     - route-13's final database and a third ECO pass at 39cc487 on its extraction (six early clock leaves delayed, 12 cells changed, 79 nets routed again), fill, GDS; whole sign-off at 427d900
+     - -0.020 (sign-off, extracted)
+     - -0.020
+     - +0.021 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules)
+     - 0.876
+     - route-14.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
