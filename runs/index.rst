@@ -251,6 +251,26 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules)
      - 0.876
      - route-14.rst
+   * - huf-3, huf-4
+     - aa4ac26 with eco/dpe_huf_rtl.patch
+     - the repair pass on huf-2's patch (huf-3, 717 cells changed); the patch placed by its pins on route-14 (huf-4: six rounds, repair pass with every endpoint); both stopped before fill
+     - -10.568 (huf-4's patch pass, ECO extraction); -1.49 estimated after its repairs
+     - -650
+     - +0.013 (ECO extraction, fast)
+     - n/a
+     - huf-4's patch: 0 router violations, 0 antenna nets after six rounds
+     - n/a
+     - huf-4.rst
+   * - route-15
+     - aa4ac26
+     - route-14's final database and a fourth ECO pass at a671330 without pin swaps (2 gates sized, 1 hold buffer, 23 nets routed again), fill, GDS; sign-off stopped after 24 groups
+     - +0.103 (sign-off, extracted)
+     - 0
+     - +0.026 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); 6 pins over slew
+     - 0.876
+     - route-15.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
