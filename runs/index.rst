@@ -271,6 +271,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); 6 pins over slew
      - 0.876
      - route-15.rst
+   * - route-16
+     - aa4ac26
+     - route-15's final database and a last ECO pass (setup margin 0.05 ns: 6 repeaters on one net, 37 nets routed again), fill, GDS; whole sign-off: SIGNOFF PASS
+     - +0.099 (sign-off, extracted)
+     - 0
+     - +0.026 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean
+     - 0.876
+     - route-16.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
