@@ -12,9 +12,9 @@ registers are given in *Dunstable-DPE interface*, and the block's structure in
 *Dunstable-DPE specification*. These notes give what the chip has to provide
 and match.
 
-Figures are from run route-13 of the base revision unless a row says
-otherwise. Layout figures of ``dpe_huf`` are not given, because its ECO has
-not been judged by sign-off.
+Figures are from run route-16 of the base revision, which sign-off passed,
+unless a row says otherwise. Layout figures of ``dpe_huf`` are given in its own
+section below.
 
 Pins
 ----
@@ -136,21 +136,21 @@ mean is the figure to balance to.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.353
-     - 1.538
-     - 1.072
+     - 2.354
+     - 1.539
+     - 1.073
    * - ``clk`` insertion delay (clock check)
-     - 2.887
+     - 2.911
      - 1.945
-     - 1.406
+     - 1.407
    * - ``clk`` skew (clock check)
-     - 0.704
-     - 0.529
-     - 0.420
+     - 0.646
+     - 0.483
+     - 0.395
    * - ``clk`` clock tree arcs of the Liberty views, min to max
-     - 1.862 to 2.522
-     - 1.235 to 1.741
-     - 0.882 to 1.278
+     - 1.938 to 2.543
+     - 1.286 to 1.742
+     - 0.907 to 1.279
    * - ``fw_clk`` mean arrival at the registers (sign-off)
      - 0.783
      - 0.499
@@ -164,13 +164,14 @@ The mean arrivals are sign-off's figures on its own extraction. The insertion
 delay and skew come from the project's clock check (``scripts/clock_tree.tcl``)
 on the final database with the same extraction, and are the same in both
 modes. The specification limits the ``clk`` insertion delay to 3.0 ns and the
-skew to 0.7 ns. The insertion delay is within its limit at every corner, but
-the skew at slow is 0.704 ns, 4 ps over the limit, between
-``u_host_read/line_index[14]`` and ``g_bank[9].u_bank/rtag[0]``, so the
-clock check fails on route-13. Sign-off's own clock figures give 0.665 ns of
-skew. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs are what the
-chip's timing reads from the Liberty views. Their maximum at slow (2.522 ns)
-lies below the clock check's latest arrival (2.887 ns); the difference was not
+skew to 0.7 ns, and both are within their limits at every corner and in both
+modes on route-16. The latest sink at slow is ``u_regs/x_rdata[25]`` at
+2.911 ns, 89 ps inside the limit, and the earliest ``u_directory/age[42]``;
+the ECO delayed six early leaves by one buffer each to bring the skew from
+0.704 ns (route-13) to 0.646 ns. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs are what the
+chip's timing reads from the Liberty views. Their maximum at slow (2.543 ns)
+lies below the clock check's latest arrival (2.911 ns); the difference was not
 traced, so the chip should balance to the clock check's figures and take the
 arcs for timing only. ``fw_clk`` has no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
@@ -200,8 +201,8 @@ them.
    * - ``dpe_fast.lib``
      - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
 
-On route-13 the models hold 303 clock-to-output arcs each, from 1.141 to
-6.152 ns at slow, 0.724 to 4.032 ns at typical and 0.488 to 2.805 ns at fast,
+On route-16 the models hold 303 clock-to-output arcs each, from 1.141 to
+6.154 ns at slow, 0.724 to 4.033 ns at typical and 0.488 to 2.805 ns at fast,
 and every arc reads slow > typical > fast. The arcs count from the clock pin
 and include the tree, so they are compared with the chip's own tree at the
 neighbours, not with the port budgets alone.
@@ -302,7 +303,7 @@ block at fewer points than the IR-drop figure assumes.
 In a hierarchy the IR-drop limit is shared between the levels, because their
 drops add. This level takes 3% of the supply per rail, measured from the feed
 points to any cell or macro pin in the block, and sign-off measured 0.177%
-(2.12 mV, on ``VSS``) on the workload run of route-13, with 0.14% on
+(2.12 mV, on ``VSS``) on the workload run of route-16, with 0.14% on
 ``VDD``. The chip's own drop from its pads to the feed points comes on top of
 that and has to fit in the chip's share.
 
@@ -310,7 +311,7 @@ Where the chip's TopMetal2 straps are wider than 5 um and run side by side for
 more than 50 um, the kit's TM2.bR rule asks for 5 um between them. That
 spacing is the chip's to keep, since the block has no TopMetal2. The
 project's layout check (``scripts/layout_rules.tcl``) found no shape on
-TopMetal2 or TopVia2 in the final database of route-13, and it holds the
+TopMetal2 or TopVia2 in the final database of route-16, and it holds the
 block's own TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1,
 none is wider than 5 um, so no side-by-side run needs the wider spacing.
 
@@ -331,13 +332,13 @@ The chip's router sees these areas and must keep the ratio of its own wire on
 each pin within the kit's rules.
 
 The LEF does not carry the block's own wire between pin and gate, which counts
-towards the same ratio. Sign-off's antenna check on route-13 finds no net over
+towards the same ratio. Sign-off's antenna check on route-16 finds no net over
 the rule. ``host_rd_ready``, the one port net over it in route-10, has a
 diode beside its input buffer. The chip's antenna check must still run on the
 merged GDS, block included. A stricter copy of the kit's antenna deck, which
 also counts a driver that only a higher metal joins (``make antenna-strict``),
 marked four gate areas inside the block on route-12 and none within 5 um of an
-SRAM. It was not run on route-13.
+SRAM. It was not run on route-13 or route-16.
 
 Metal fill and density
 ----------------------
