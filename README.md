@@ -12,20 +12,21 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 ## Release 1.0
 
-Release 1.0 is this commit's tree. The base stepping's figures come from run route-13, a clean
-rebuild whose flow ran from a clean checkout (82a8a25, the same flow scripts as b94ba16) and
-whose two-pass ECO ran at 75e1a4e, judged by `make signoff` on that checkout, and the second
-stepping's from run huf-2 on route-13's final database, which was finished and judged by hand
-in parts as its record says (runs table in `runs/index.rst`). The release is therefore not
-one unbroken `make signoff` of both levels. **Neither stepping is signed off.**
+Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off**: sign-off's
+configuration `signoff/dpe.toml` ended in SIGNOFF PASS with all 29 checks passing on run
+route-16, and the project's own checks passed on the same layout. The second stepping
+`dpe_huf` is not signed off. Neither level comes from one unbroken `make signoff` of a clean
+checkout, as the runs table (`runs/index.rst`) and the records say:
 
-- `dpe`, the base, ended in SIGNOFF FAIL with 26 checks passing (drc, lvs, equiv, ir, power,
-  antenna, clocks, crossings, gatesim, mutants and coverage among them). `parasitics` failed only
-  on a pending row that no longer applied (no net is open any more), which has gone since.
-  Two misses of under 20 ps stand in `signoff/pending` with their causes: setup at the slow
-  corner (-0.018 ns on 1 of 12,277 endpoints) and slew on one pin at slow (2.522 ns against
-  2.507). The project's clock check misses the skew target by 4 ps at slow (0.704 ns against
-  0.7). The other project checks pass.
+- `dpe` is run route-16. Its flow ran from a clean checkout (82a8a25) to detailed routing in run
+  route-13, whose routed database matched route-12's; its ECO on the routed database then ran in
+  five passes by hand on copies of that build folder: route-13's two (75e1a4e), route-14's
+  third (39cc487), route-15's fourth (a671330) and route-16's last (f4a81c5 with a setup margin
+  of 0.05 ns). `make eco` now runs four passes with the latest scripts (4149467), and has not
+  been run from a clean rebuild. Sign-off at 771b4b8 (`runs/signoff.csv` is from that run):
+  setup +0.099 ns at slow, hold +0.026 ns at fast, no pin over a slew or capacitance limit, no
+  antenna net, DRC (the kit's main rules) and LVS clean, IR drop 0.18%. The project's clock
+  check reads 2.911 ns of insertion delay and 0.646 ns of skew at slow, within 3.0 and 0.7 ns.
 - `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on
   route-13's final database (run huf-2). `make huf` routed the patch to no router violation in
   six rounds, but its repair pass on the patched layout's extraction was stopped for lack of
@@ -43,27 +44,27 @@ rules were not checked, and the block holds no metal fill.
 
 ## Targets
 
-Figures of `dpe` are from run route-13 (sign-off's own extraction, and the project's checks on
+Figures of `dpe` are from run route-16 (sign-off's own extraction, and the project's checks on
 the final database with that extraction), and those of `dpe_huf` from its patched bench and
 synthesis (run ci-6) and its layout run. Misses are in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | **-0.018 ns: missed** (1 of 12,277 endpoints); +1.744 ns at typical, +2.490 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
-| Hold, every corner and mode | WNS >= 0 | +0.016 ns at fast, +0.140 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
-| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.099 ns; +1.743 ns at typical, +2.489 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
+| Hold, every corner and mode | WNS >= 0 | +0.026 ns at fast, +0.143 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
+| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast (route-13; the later ECO passes changed no register-port cell) | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the final netlist (sign-off) |
 | ECO cells added, moved or resized | at most 400 | n/a | 136 (sign-off frozen check, huf-2); 77 antenna diodes besides |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.6% routed |
-| Core-clock insertion delay | at most 3.0 ns | 2.887, 1.945 and 1.406 ns at slow, typical and fast | 2.976 ns at slow (clock check, huf-2) |
-| Clock skew | within 0.7 ns | **0.704 ns at slow: missed by 4 ps**; 0.529 and 0.420 ns at typical and fast; sign-off's port skew 0.377 ns | **0.774 ns at slow: missed** (clock check, huf-2); sign-off's port skew 0.441 ns |
+| Core-clock insertion delay | at most 3.0 ns | 2.911, 1.945 and 1.407 ns at slow, typical and fast | 2.976 ns at slow (clock check, huf-2) |
+| Clock skew | within 0.7 ns | 0.646 ns at slow; 0.483 and 0.395 ns at typical and fast; sign-off's port skew 0.326 ns | **0.774 ns at slow: missed** (clock check, huf-2); sign-off's port skew 0.441 ns |
 | Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | 125.9 ps at typical, none over (sign-off `clocks`) |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
-| Static IR drop | within 3% per rail | 0.18% | 0.19% |
+| Static IR drop | within 3% per rail | 0.18% (0.177%, route-16) | 0.19% |
 | Detailed route | no violations | none | none |
-| Slew, capacitance | Liberty limits | **1 pin over slew at slow by 15 ps: missed**; none over capacitance | **708 pins over slew and 149 over capacitance at slow: missed** |
+| Slew, capacitance | Liberty limits | none over | **708 pins over slew and 149 over capacitance at slow: missed** |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules (huf-2) |
 | LVS | clean | clean | clean (huf-2) |
 | Antennas | clean | clean (0 nets) | **1 net over the rule** (`g_bank[9].sram_addr[5]`) |
@@ -73,7 +74,7 @@ synthesis (run ci-6) and its layout run. Misses are in bold.
 | Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`, huf-2) |
 | Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn flags included |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
-| Power on the workload run | reported | 45.1 mW at typical | 46.5 mW at typical |
+| Power on the workload run | reported | 45.2 mW at typical | 46.5 mW at typical |
 
 ## Layout of the repository
 
@@ -116,7 +117,7 @@ minutes beside a layout run (ci-7, on an idle machine, took 28), over the 20 tha
 | Target | What it does |
 |---|---|
 | `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass |
-| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Two passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left; then fill and GDS |
+| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves delayed by a buffer (last two passes), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left; then fill and GDS |
 | `make huf-src huf-synth` | the stepping's patched sources in `build/huf/src`, and their synthesis (incremental: unchanged modules keep the base's netlist) |
 | `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing, then a repair pass on its own extraction, fill and GDS |
 | `make signoff` | both levels from whatever is missing: `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`) while `make huf` runs beside them, then `signoff run signoff/dpe_huf.toml` and the checks on its layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
@@ -128,28 +129,20 @@ minutes beside a layout run (ci-7, on an idle machine, took 28), over the 20 tha
 
 ## Open items
 
-Neither stepping is signed off. What stands between `dpe` and sign-off (each in
-`signoff/pending`):
+`dpe` is signed off (route-16). What its release leaves open:
 
-- Setup at the slow corner misses by 0.018 ns on 1 endpoint (`u_task_table/exec_read_first` to
-  `u_directory/res_pin`, run route-13). The ECO repairs with placement estimates for the nets
-  that it changes, and their routes cost some paths more than its margin of 0.12 ns. Five
-  attempts are recorded: the flow's own repairs (route-10, -0.200 ns), the ECO with new guides
-  for every neighbour (route-11, -0.536 ns) and for changed nets (route-12's first ECO,
-  -0.405 ns), the ECO that keeps old routes (route-12, -0.094 ns), and the two-pass ECO
-  (route-13, -0.018 ns). A third pass on the final extraction is the next step.
-- One pin over the slew limit at slow, `u_read_return/u_merge_drain/_507_/A` at 2.522 ns
-  against 2.507 (route-12 had 34 pins over slew and 11 over capacitance), for the same reason.
-- The project's clock check reads 0.704 ns of skew at slow against 0.7 ns. Moving twelve
-  registers that lay far from their clock leaf (route-13) did not change it, since the latest
-  branch arrives late above its leaf. Sign-off's port skew passes.
+- Its layout is not one unbroken `make signoff` from a clean checkout: the ECO ran as five
+  passes by hand with the scripts of four commits (see Release 1.0), and `make eco` with the
+  current four passes has not been run from a clean rebuild.
+- The clock insertion delay keeps 89 ps of its 3.0 ns limit at slow (2.911 ns), against 155 ps
+  on route-10: the feed nets of the six leaves that the ECO delayed were routed again.
 - `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
   The stricter antenna deck (`make antenna-strict`) marked four gate areas on route-12's GDS,
-  none beside an SRAM; it was not run on route-13's.
+  none beside an SRAM; it was not run on route-13's or route-16's.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
-  ports (one of 30 on `dpe` in route-13's sign-off run, two of 30 on `dpe_huf`).
+  ports (one of 30 on `dpe` in route-16's sign-off run, two of 30 on `dpe_huf`).
 
 `dpe_huf` (`dpe_huf:*` in `signoff/pending`, run huf-2):
 
