@@ -343,3 +343,7 @@ minutes each with mutants) now run beside the flow.
 ci-8 is the same sequence on a clean clone of commit 07a8dc8, with the two-pass ECO scripts,
 run as CI runs it (``env -i``, an empty ``HOME``) beside run huf-2's routing, which held 12 of
 the 15 cores. It passed all eight steps in 35 minutes.
+
+ci-9 is the same sequence on a clean clone of commit 67098f0, with the four-pass ECO and the
+stepping's placed patch, run as CI runs it (``env -i``, an empty ``HOME``) beside route-16's
+sign-off and run huf-5's repair pass. It passed all eight steps in 23 minutes (1,391 s).
