@@ -98,6 +98,12 @@ and the clock check::
    clock_tree: func slow: 13 SRAMs, widest skew to their capture registers 0.078 ns
    clock_tree: PASS: func shift at slow, typ, fast within every limit
 
+With every check passing, ``signoff run signoff/dpe.toml --release`` (its own ``--out``) judged
+the same layout under the release bars, and compared its figures with ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS dpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 ``make views-base`` in the same folder wrote the hand-off views of ``dpe`` from this database
 and extraction: 303 clock-to-output arcs at each corner, 1.141 to 6.154 ns at slow, 0.724 to
 4.033 ns at typical and 0.488 to 2.805 ns at fast, every one ordered slow > typical > fast.

@@ -14,7 +14,8 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off**: sign-off's
 configuration `signoff/dpe.toml` ended in SIGNOFF PASS with all 29 checks passing on run
-route-16, and the project's own checks passed on the same layout. The second stepping
+route-16, `signoff run --release` on the same layout gave SIGNOFF PASS with 30 checks (its
+figures matching `runs/signoff.csv`), and the project's own checks passed. The second stepping
 `dpe_huf` is not signed off. Neither level comes from one unbroken `make signoff` of a clean
 checkout, as the runs table (`runs/index.rst`) and the records say:
 
