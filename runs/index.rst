@@ -281,6 +281,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean
      - 0.876
      - route-16.rst
+   * - huf-5
+     - aa4ac26 with eco/dpe_huf_rtl.patch
+     - the placed patch on route-15's final database (five rounds), the repair pass on the worst endpoint (three rounds), fill, GDS; whole sign-off
+     - -3.574 (sign-off, extracted)
+     - -125.4
+     - +0.004 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 398 ECO cells
+     - 0.881
+     - huf-5.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
