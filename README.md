@@ -8,7 +8,7 @@ interface at one word a cycle. It is built flat in IHP SG13G2 at 120 MHz with Op
 and the project's own Tcl hooks. The second stepping, `dpe_huf`, adds hit-under-fill (a sector
 that has landed hits while the rest of its line fills) as a functional ECO on the routed base.
 
-<img src="runs/route-13.png" alt="Routed layout of dpe, run route-13" width="480">
+<img src="runs/route-16.png" alt="Routed layout of dpe, run route-16, with the cells of its last three ECO passes marked" width="480">
 
 ## Release 1.0
 
@@ -28,16 +28,21 @@ checkout, as the runs table (`runs/index.rst`) and the records say:
   setup +0.099 ns at slow, hold +0.026 ns at fast, no pin over a slew or capacitance limit, no
   antenna net, DRC (the kit's main rules) and LVS clean, IR drop 0.18%. The project's clock
   check reads 2.911 ns of insertion delay and 0.646 ns of skew at slow, within 3.0 and 0.7 ns.
-- `dpe_huf`, the hit-under-fill stepping, is the gate patch of `flow/huf_edit.tcl` on
-  route-13's final database (run huf-2). `make huf` routed the patch to no router violation in
-  six rounds, but its repair pass on the patched layout's extraction was stopped for lack of
-  time, and the layout was finished from the patch pass alone, as `HUF_REPAIR=0` does. Sign-off
-  ran in parts (`--only`): equivalence to the stepping's synthesis, the frozen check (136 cells
-  against 400, clock tree, pins and placement unchanged), drc (main rules), lvs, routing, clocks,
-  grid, power and ir pass;
-  setup fails by 23.5 ns at slow and 708 pins are over the slew limit, on patch nets that the
-  repair pass exists to buffer, and one net is over the antenna rule. The bench, coverage and
-  mutants of the stepping pass in CI (run ci-8).
+- `dpe_huf`, the hit-under-fill stepping, is run huf-5: the gate patch of `flow/huf_edit.tcl`
+  placed by its pins, on route-15's final database (one ECO pass before the released route-16:
+  they differ in six repeaters, four diodes and 37 routed nets, none in the patch), with the
+  repair pass of `make huf` at f4a81c5. `make signoff-huf` at 2a2f885 ended in SIGNOFF FAIL
+  with 27 checks passing: frozen (398 cells added, moved or resized against 400; clock tree,
+  pins and placement outside the patch and 29 listed repair cells unchanged), equiv, rtl, drc
+  (main rules), lvs, antenna, ir, bench, coverage and mutants among them. Setup misses by
+  3.574 ns at slow on 78 endpoints, since the patch's grant path crosses the die twice in one
+  cycle; 20 pins are over the slew limit and 5 over capacitance at slow; and one gate-level run
+  of 24 fails with one power-up draw. The project's checks pass on it (clock skew 0.675 ns,
+  insertion delay 2.939 ns at slow).
+
+The hand-off views of both were written from these layouts and their sign-off extractions
+(`make views-base` in route-16's folder, `make views-huf` in huf-5's): 303 clock-to-output arcs
+at each corner, every one ordered slow > typical > fast in both.
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
 rules' parts had not ended after over two and a half hours on route-9's GDS; the kit's density
@@ -45,37 +50,37 @@ rules were not checked, and the block holds no metal fill.
 
 ## Targets
 
-Figures of `dpe` are from run route-16 (sign-off's own extraction, and the project's checks on
-the final database with that extraction), and those of `dpe_huf` from its patched bench and
-synthesis (run ci-6) and its layout run. Misses are in bold.
+Figures of `dpe` are from run route-16 and those of `dpe_huf` from run huf-5 (sign-off's own
+extraction, and the project's checks on the final database with that extraction). Misses are
+in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.099 ns; +1.743 ns at typical, +2.489 ns at fast | **-23.496 ns: missed** (203 endpoints), unrepaired patch nets (huf-2) |
-| Hold, every corner and mode | WNS >= 0 | +0.026 ns at fast, +0.143 ns at typical, +0.254 ns at slow | **-0.003 ns at fast: missed** (2 SRAM data pins) |
-| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast (route-13; the later ECO passes changed no register-port cell) | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.099 ns; +1.743 ns at typical, +2.489 ns at fast | **-3.574 ns: missed** (78 of 12,289 endpoints); +1.006 ns at typical, +2.487 ns at fast |
+| Hold, every corner and mode | WNS >= 0 | +0.026 ns at fast, +0.143 ns at typical, +0.254 ns at slow | +0.004 ns at fast |
+| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the final netlist (sign-off) |
-| ECO cells added, moved or resized | at most 400 | n/a | 136 (sign-off frozen check, huf-2); 77 antenna diodes besides |
-| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.6% routed |
-| Core-clock insertion delay | at most 3.0 ns | 2.911, 1.945 and 1.407 ns at slow, typical and fast | 2.976 ns at slow (clock check, huf-2) |
-| Clock skew | within 0.7 ns | 0.646 ns at slow; 0.483 and 0.395 ns at typical and fast; sign-off's port skew 0.326 ns | **0.774 ns at slow: missed** (clock check, huf-2); sign-off's port skew 0.441 ns |
-| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | 125.9 ps at typical, none over (sign-off `clocks`) |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the stepping's design (sign-off) |
+| ECO cells added, moved or resized | at most 400 | n/a | 398: 281 added, 52 moved, 65 resized (sign-off frozen check, huf-5); antenna diodes besides |
+| Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.7% routed |
+| Core-clock insertion delay | at most 3.0 ns | 2.911, 1.945 and 1.407 ns at slow, typical and fast | 2.939, 1.988 and 1.443 ns at slow, typical and fast |
+| Clock skew | within 0.7 ns | 0.646 ns at slow; 0.483 and 0.395 ns at typical and fast; sign-off's port skew 0.326 ns | 0.675 ns at slow; 0.531 and 0.438 ns at typical and fast; sign-off's port skew 0.351 ns |
+| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | 128.1 ps at typical, none over (sign-off `clocks`) |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
-| Static IR drop | within 3% per rail | 0.18% (0.177%, route-16) | 0.19% |
+| Static IR drop | within 3% per rail | 0.18% (0.177%, route-16) | 0.19% (0.185%) |
 | Detailed route | no violations | none | none |
-| Slew, capacitance | Liberty limits | none over | **708 pins over slew and 149 over capacitance at slow: missed** |
-| DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules (huf-2) |
-| LVS | clean | clean | clean (huf-2) |
-| Antennas | clean | clean (0 nets) | **1 net over the rule** (`g_bank[9].sram_addr[5]`) |
+| Slew, capacitance | Liberty limits | none over | **20 pins over slew and 5 over capacitance at slow: missed** |
+| DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules |
+| LVS | clean | clean | clean |
+| Antennas | clean | clean (0 nets) | clean (0 nets) |
 | Extraction complete | every net | every net | every net |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`, huf-2) |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`); **one gate-level run of 24 fails** with one power-up draw (sign-off `gatesim`) |
 | Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn flags included |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
-| Power on the workload run | reported | 45.2 mW at typical | 46.5 mW at typical |
+| Power on the workload run | reported | 45.2 mW at typical | 46.2 mW at typical |
 
 ## Layout of the repository
 
@@ -145,14 +150,18 @@ minutes beside two layout runs (ci-7, on an idle machine, took 28), over the 20 
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
   ports (one of 30 on `dpe` in route-16's sign-off run, two of 30 on `dpe_huf`).
 
-`dpe_huf` (`dpe_huf:*` in `signoff/pending`, run huf-2):
+`dpe_huf` (rows `dpe_huf:slack`, `dpe_huf:electrical` and `dpe_huf:gatesim` in
+`signoff/pending`, run huf-5):
 
-- The repair pass of `make huf` did not run, so the patch's new nets are unbuffered: a spare
-  `nor2_1` beside bank 10 drives 1.073 pF across the banks, setup misses by 23.5 ns at slow,
-  708 pins are over the slew limit, and hold misses by 3 ps at fast on two SRAM data pins.
-- One net, `g_bank[9].sram_addr[5]`, is over the antenna rule at its SRAM pin after the sixth
-  and last routing round.
-- Sign-off's bench, coverage, mutants, gatesim and rtl groups were not run on the stepping's
-  layout; the project's checks on it are listed in its run record with what ran.
-- Views of the stepping were not written (`make views-huf`); the base's were
-  (`make views-base` on route-13: every clock-to-output arc ordered slow > typical > fast).
+- Setup misses by 3.574 ns at slow on 78 endpoints. The patch's grant path crosses the die twice
+  in one cycle (directory result, host read engine, every bank arbiter, the read-ahead OR, the
+  fill and host read grants). Three attempts: without a repair pass -23.5 ns (huf-2); the patch
+  placed by its pins with a repair of every endpoint, -1.49 ns on estimates and over the ECO
+  limit (huf-4, stopped); the same with the repair on the worst endpoint, -3.574 ns routed and
+  398 cells (huf-5). Closing it needs a register on the grant path, which changes when a host
+  read takes its turn and so the stepping's specification.
+- 20 pins over the slew limit and 5 over capacitance at slow, on the repair pass's repeaters of
+  the patch's long nets; a further repair pass would pass the ECO limit (398 of 400 used).
+- One gate-level run (`test=ports` with the power-up draw of seed 3) fails on the stepping's
+  synthesized and final netlists, where the base passes; not traced.
+- The stepping stands on route-15, one ECO pass before the released `dpe` (route-16).
