@@ -105,8 +105,10 @@ layout, with route-15's final database as the frozen check's start::
   of a pinned clean line" (``STRAY_FILL_BEATS`` reads 0x7e where the bench expects 0x80). The
   base passes the same runs. A stepping register that reset does not clear is the likely cause;
   it was not traced.
-- ``record`` failed because ``runs/signoff.csv`` had no row for ``dpe_huf``; a run with
-  ``--record`` on the same layout (its own ``--out``) wrote them.
+- ``record`` failed because ``runs/signoff.csv`` had no row for ``dpe_huf``. A second whole run
+  with ``--record`` on the same layout (its own ``--out``) wrote the stepping's 16 figures into
+  ``runs/signoff.csv`` and gave the same verdict otherwise: ``SIGNOFF FAIL dpe_huf (not signed
+  off): 27 passed; failed: gatesim, slack, electrical``.
 
 The project's checks on the same layout with that run's extraction passed: the scan flush (nine
 chains in 1,388 shifts, the spare flops that became the turn flags included), the four-state
