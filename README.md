@@ -24,7 +24,7 @@ checkout, as the runs table (`runs/index.rst`) and the records say:
   five passes by hand on copies of that build folder: route-13's two (75e1a4e), route-14's
   third (39cc487), route-15's fourth (a671330) and route-16's last (f4a81c5 with a setup margin
   of 0.05 ns). `make eco` now runs four passes with the latest scripts (4149467), and has not
-  been run from a clean rebuild. Sign-off at 771b4b8 (`runs/signoff.csv` is from that run):
+  been run from a clean rebuild. Sign-off at 771b4b8 (`runs/signoff.csv` holds its figures):
   setup +0.099 ns at slow, hold +0.026 ns at fast, no pin over a slew or capacitance limit, no
   antenna net, DRC (the kit's main rules) and LVS clean, IR drop 0.18%. The project's clock
   check reads 2.911 ns of insertion delay and 0.646 ns of skew at slow, within 3.0 and 0.7 ns.
@@ -32,13 +32,15 @@ checkout, as the runs table (`runs/index.rst`) and the records say:
   placed by its pins, on route-15's final database (one ECO pass before the released route-16:
   they differ in six repeaters, four diodes and 37 routed nets, none in the patch), with the
   repair pass of `make huf` at f4a81c5. `make signoff-huf` at 2a2f885 ended in SIGNOFF FAIL
-  with 27 checks passing: frozen (398 cells added, moved or resized against 400; clock tree,
-  pins and placement outside the patch and 29 listed repair cells unchanged), equiv, rtl, drc
+  with 27 checks passing: frozen (398 cells added, moved or resized against 400; clock tree and
+  pins unchanged, and placement too outside the patch's units and 29 repair cells listed by
+  name), equiv, rtl, drc
   (main rules), lvs, antenna, ir, bench, coverage and mutants among them. Setup misses by
   3.574 ns at slow on 78 endpoints, since the patch's grant path crosses the die twice in one
   cycle; 20 pins are over the slew limit and 5 over capacitance at slow; and one gate-level run
   of 24 fails with one power-up draw. The project's checks pass on it (clock skew 0.675 ns,
-  insertion delay 2.939 ns at slow).
+  insertion delay 2.939 ns at slow). `runs/signoff.csv` holds its figures from a second whole
+  run with `--record`, which gave the same verdict.
 
 The hand-off views of both were written from these layouts and their sign-off extractions
 (`make views-base` in route-16's folder, `make views-huf` in huf-5's): 303 clock-to-output arcs
