@@ -337,8 +337,9 @@ the rule. ``host_rd_ready``, the one port net over it in route-10, has a
 diode beside its input buffer. The chip's antenna check must still run on the
 merged GDS, block included. A stricter copy of the kit's antenna deck, which
 also counts a driver that only a higher metal joins (``make antenna-strict``),
-marked four gate areas inside the block on route-12 and none within 5 um of an
-SRAM. It was not run on route-13 or route-16.
+marked four gate areas inside the block on route-12 and left 38 markers (6 on
+Metal3, 8 on each of Metal4 to TopMetal2) on route-16, none within 5 um of an
+SRAM.
 
 Metal fill and density
 ----------------------

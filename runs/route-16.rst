@@ -142,10 +142,22 @@ and extraction: 303 clock-to-output arcs at each corner, 1.141 to 6.154 ns at sl
      - stopped (electrical failed)
      - PASS (29 passed)
 
+``make antenna-strict`` ran the stricter copy of the kit's antenna deck (which also counts a
+driver that only a higher metal joins) on this GDS, in 1,408 s::
+
+   antenna markers: 38
+     Ant.b_Metal3: 6, of which 0 beside an SRAM
+     Ant.b_Metal4: 8, of which 0 beside an SRAM
+     Ant.b_Metal5: 8, of which 0 beside an SRAM
+     Ant.b_TopMetal1: 8, of which 0 beside an SRAM
+     Ant.b_TopMetal2: 8, of which 0 beside an SRAM
+
+Route-12's GDS had 16 markers (four on each of Metal4 to TopMetal2). None lies within 5 um of an
+SRAM pin. Sign-off's antenna check, on the kit's own deck, finds no net over the rule.
+
 What was not run
 ----------------
 
 The ECO of this database is five passes by hand on copies of route-13's build folder, not one
 ``make eco`` from a clean checkout, and ``make eco`` at 4149467 (four passes, each with the
-latest scripts) has not been run from a clean rebuild. The stricter antenna deck was not run on
-this GDS.
+latest scripts) has not been run from a clean rebuild.

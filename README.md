@@ -145,8 +145,9 @@ minutes beside two layout runs (ci-7, on an idle machine, took 28), over the 20 
 - The clock insertion delay keeps 89 ps of its 3.0 ns limit at slow (2.911 ns), against 155 ps
   on route-10: the feed nets of the six leaves that the ECO delayed were routed again.
 - `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
-  The stricter antenna deck (`make antenna-strict`) marked four gate areas on route-12's GDS,
-  none beside an SRAM; it was not run on route-13's or route-16's.
+  The stricter antenna deck (`make antenna-strict`), which also counts a driver that only a
+  higher metal joins, leaves 38 markers on route-16's GDS (6 on Metal3, 8 on each of Metal4 to
+  TopMetal2), none beside an SRAM; sign-off's antenna check on the kit's deck finds no net.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
