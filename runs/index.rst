@@ -357,3 +357,8 @@ the 15 cores. It passed all eight steps in 35 minutes.
 ci-9 is the same sequence on a clean clone of commit 67098f0, with the four-pass ECO and the
 stepping's placed patch, run as CI runs it (``env -i``, an empty ``HOME``) beside route-16's
 sign-off and run huf-5's repair pass. It passed all eight steps in 23 minutes (1,391 s).
+
+ci-10 is the same sequence on a clean clone of commit 035908b, the release's scripts with the
+stepping's frozen except list and both levels' rows in ``runs/signoff.csv``, run as CI runs it
+beside the stricter antenna deck on route-16's GDS. It passed all eight steps in 15 minutes
+(904 s).

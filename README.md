@@ -117,8 +117,9 @@ views' check on its bad input, the unit testbenches, `signoff run --only
 lock,design,bench,coverage,mutants` on `signoff/dpe.toml` and on `signoff/dpe_huf.toml`, the flow
 through global placement followed by `signoff run --early` on the placed database, the floorplan
 check and its failing case, the four-state reset check, the scan flush and the layout rules, and
-`signoff run --early` on the stepping's synthesized netlist. Run ci-9 passed all eight steps in 23
-minutes beside two layout runs (ci-7, on an idle machine, took 28), over the 20 that CI aims at.
+`signoff run --early` on the stepping's synthesized netlist. Run ci-10 passed all eight steps in 15
+minutes on a nearly idle machine, within the 20 that CI aims at (ci-9, beside two layout runs,
+took 23).
 
 ## Make targets
 
