@@ -1003,40 +1003,56 @@ are unchanged.
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank arbiter holds one more flop, ``host_turn``. It is set in every cycle
-in which the bank grants a fill write (from either fill engine), cleared in
-every cycle in which it grants a host read, and held otherwise. A core reset
-clears it. While ``host_turn`` is set and no host write asks for the bank, a
-host read goes ahead of both fill writes. Otherwise the base's fixed order
-holds.
+Each bank arbiter holds two more flops, ``host_turn`` and ``host_wait``.
+``host_turn`` is set in every cycle in which the bank grants a fill write (from
+either fill engine), cleared in every cycle in which it grants a host read, and
+held otherwise. ``host_wait`` is set in every cycle in which the host read asks
+for the bank and is refused, and cleared in every other cycle. A core reset
+clears both. The host read is *ahead* while both are set, and while it is ahead
+and no host write asks for the bank, it goes ahead of both fill writes.
+Otherwise the base's fixed order holds.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``host_turn``
+   * - ``host_turn`` and ``host_wait``
      - Order in the bank
-   * - 0
+   * - not both set
      - fill 0, fill 1, host write, host read, drain 0, drain 1 (as in the
        base)
-   * - 1, no host write asking
+   * - both set, no host write asking
      - host read, fill 0, fill 1, drain 0, drain 1
-   * - 1, host write asking
-     - as for 0
+   * - both set, host write asking
+     - as in the base
 
-A host write and a host read never ask in the same cycle, because one task
-executes at a time, so the last row only keeps the host write's grant the same
-as in the base. When a fill and a host read both wait, the bank therefore
-grants the side that it did not grant last, and a fill grant or a host read
-grant in a cycle that the other side does not contest still counts as that
-side's turn. Fill 0 still goes ahead of fill 1, and drains still take only the
-cycles that no writer and no host read uses.
+The host read engine asks again for the same bank in the cycle after a refused
+read, since its head entry, sector and word stay until the read issues and its
+credit only grows while nothing issues. A bank whose host read is ahead
+therefore always sees that read again, and no host write, because one task
+executes at a time; the last row only keeps the host write's grant the same as
+in the base. When a fill and a host read both keep asking, the bank grants the
+fill first, then the host read that it refused, and then the two alternately.
+A fill grant or a host read grant in a cycle that the other side does not
+contest still counts as that side's turn. Fill 0 still goes ahead of fill 1,
+and drains still take only the cycles that no writer and no host read uses.
+
+The term that holds the fills comes from the two flops alone and not from the
+host read's request, since the request is decoded from the directory's lookup
+result in the same cycle: on the first layout of the stepping, where the fills
+waited for the request, the path from the directory's result register through
+the host read engine, every arbiter and back to the fill engines' grants missed
+8.333 ns by 3.574 ns at the slow corner after repair (run *huf-5*).
 
 The grant copy in ``dpe``, which works every requester's grant out again from
-the requests, needs the same flags. It takes the ``host_turn`` output of all
-twelve banks from the bank channels and selects the flag of the bank that the
-host read addresses. There are no spare flops beside the grant copy, so it
-cannot keep flags of its own, and the flags leave flops, so they arrive early
-in the cycle.
+the requests, needs the same flags. It takes the ``host_ahead`` output of all
+twelve banks, the AND of each bank's two flops, from the bank channels. A fill
+is held when the flag of the bank that it addresses is set. Since one bank at
+most holds the flag, and only while the host read asks for it, the host read
+is granted when its request and any flag are set. There are no spare flops
+beside the grant copy, so it cannot keep flags of its own, and the flags leave
+flops, so they arrive early in the cycle. The check in ``dpe`` that holds the
+copy's grants to the banks' own grants also holds the host read engine to
+asking again after a refusal.
 
 The host read engine asks again in the cycle after a refused read. While a
 fill writes into the bank every cycle, the two sides therefore take turns
@@ -1044,8 +1060,8 @@ cycle by cycle, and a 64-bit word every other cycle is what the host stream
 needs. A sector still streams in 128 cycles while its line fills, and a fill
 stream into a bank that the host reads slows to a beat every other cycle. The
 same holds for a fill into the other entry of the bank. The first read of a
-hit under fill goes at once when the fill had the bank last, which is the
-usual case while the line fills, and one cycle later otherwise.
+hit under fill goes at once when no fill asks for the bank in that cycle, and
+one cycle later otherwise.
 
 Both rules are model-checked (*Dunstable-DPE protocol models*, Hit-under-fill
 stepping). The lookup pipeline model keeps every property under the new hit
@@ -1068,7 +1084,8 @@ Requests on a filling line
        turn after each miss. It hits from the cycle after the sector's last
        beat is in the SRAM, since there is no bypass.
    * - Fill beat and host read for one bank in one cycle
-     - The side that the bank did not grant last wins, by ``host_turn``.
+     - The fill wins, unless the host read was refused in the last cycle
+       and the bank granted a fill last (``host_turn`` and ``host_wait``).
    * - Write task on a filling line
      - As in the base. A host write lookup is not granted on a FILLING line,
        so it is retried until the line is CLEAN.
@@ -1078,9 +1095,9 @@ Requests on a filling line
        keeps the line in the buffer after it has become CLEAN until the host
        leaves it.
    * - Core reset during a hit under fill
-     - Every entry becomes FREE and every ``host_turn`` flop is cleared with
-       the rest of the core. The neighbours are reset too, so neither the host
-       stream nor the fill stream resumes.
+     - Every entry becomes FREE and every ``host_turn`` and ``host_wait``
+       flop is cleared with the rest of the core. The neighbours are reset
+       too, so neither the host stream nor the fill stream resumes.
    * - Firmware reset during a hit under fill
      - No effect on the core. The stepping adds no register on ``fw_clk``.
 
@@ -1100,8 +1117,8 @@ exactly the base's, which the equivalence proof of the ECO needs.
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The change adds one flop to each bank arbiter, twelve in all, on the spare
-flops beside the arbiters, and none in the directory. Counted from the patch, it
+The change adds two flops to each bank arbiter, 24 in all, on the two spare
+flops beside each arbiter, and none in the directory. Counted from the patch, it
 needs about 170 cells before timing repair: about ten in each arbiter, about 25
 in the grant copy of ``dpe``, at most one for each of the 24 directory entries
 and a few for the ``ID`` step (run record *huf-synth-1*, where the step was

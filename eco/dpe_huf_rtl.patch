@@ -4,7 +4,7 @@
  
    logic [BANKS-1:0][2:0] bank_wr_gnt;
    logic [BANKS-1:0][2:0] bank_rd_gnt;
-+  logic [BANKS-1:0]      bank_host_turn;
++  logic [BANKS-1:0]      bank_host_ahead;
    logic [BANKS*64-1:0]   bank_rdata;
    logic [BANKS*3-1:0]    bank_rtag;
  
@@ -12,47 +12,46 @@
        .rd_addr     (rd_addr),
        .wr_gnt      (bank_wr_gnt[b]),
        .rd_gnt      (bank_rd_gnt[b]),
-+      .host_turn   (bank_host_turn[b]),
++      .host_ahead  (bank_host_ahead[b]),
        .rdata       (bank_rdata[b*64 +: 64]),
        .rtag        (bank_rtag[b*3 +: 3]),
        .sram_enable (sram_enable),
-@@ -484,7 +486,22 @@
+@@ -484,7 +486,26 @@
    // grants
    // Every requester's grant is worked out again here, from the requests in the banks' fixed
    // priority, so that it does not travel out to the bank channels and back. The check below
 -  // holds it to the grants of the banks themselves.
-+  // holds it to the grants of the banks themselves. Only the banks' turn flags come from the
-+  // bank channels, straight from their flops.
-+  logic read_turn;
-+  logic read_ahead;
++  // holds it to the grants of the banks themselves. Only the banks' ahead flags come from the
++  // bank channels, each from two flops. A bank's flag is set only while the host read asks for
++  // that bank again after a refusal, so the host read goes ahead when any flag is set, and each
++  // fill is held when the flag of its own bank is set.
++  logic            read_ahead;
++  logic [1:0]      fill_held;
++
++  assign read_ahead = rd_req[0] & |bank_host_ahead;
 +
 +  always_comb begin
-+    read_turn = 1'b0;
-+    for (int b = 0; b < BANKS; b++) begin
-+      if (rd_bank[3:0] == 4'(b)) begin
-+        read_turn = bank_host_turn[b];
++    fill_held = 2'b00;
++    for (int k = 0; k < 2; k++) begin
++      for (int b = 0; b < BANKS; b++) begin
++        if (wr_bank[4*k +: 4] == 4'(b) && bank_host_ahead[b]) begin
++          fill_held[k] = 1'b1;
++        end
 +      end
 +    end
 +  end
 +
-+  assign read_ahead = rd_req[0] & read_turn & ~(wr_req[2] & (wr_bank[11:8] == rd_bank[3:0]));
-+
    always_comb begin
      for (int k = 0; k < 3; k++) begin
        wr_gnt[k] = wr_req[k];
-@@ -493,13 +510,16 @@
-         if (j < k && wr_req[j] && wr_bank[4*j +: 4] == wr_bank[4*k +: 4]) begin
-           wr_gnt[k] = 1'b0;
-         end
--        if (wr_req[j] && wr_bank[4*j +: 4] == rd_bank[4*k +: 4]) begin
-+        if (wr_req[j] && wr_bank[4*j +: 4] == rd_bank[4*k +: 4] && !(k == 0 && j < 2 && read_turn)) begin
-           rd_gnt[k] = 1'b0;
-         end
-         if (j < k && rd_req[j] && rd_bank[4*j +: 4] == rd_bank[4*k +: 4]) begin
+@@ -500,6 +521,12 @@
            rd_gnt[k] = 1'b0;
          end
        end
-+      if (k < 2 && read_ahead && wr_bank[4*k +: 4] == rd_bank[3:0]) begin
++      if (k == 0 && read_ahead) begin
++        rd_gnt[k] = 1'b1;
++      end
++      if (k < 2 && fill_held[k]) begin
 +        wr_gnt[k] = 1'b0;
 +      end
      end
@@ -77,27 +76,35 @@
  
    output logic [2:0]   wr_gnt,
    output logic [2:0]   rd_gnt,
-+  output logic         host_turn,
++  output logic         host_ahead,
    output logic [63:0]  rdata,
    output logic [2:0]   rtag,
  
-@@ -35,6 +37,8 @@
+@@ -35,6 +37,11 @@
    logic [2:0] wr_here;
    logic [2:0] rd_here;
    logic [2:0] issued_tag;
 +  logic [2:0] wr_first;
++  logic       host_turn;
++  logic       host_wait;
++  logic       ahead;
 +  logic       host_first;
  
    // requests for this bank
    always_comb begin
-@@ -44,26 +48,47 @@
+@@ -44,26 +51,58 @@
      end
    end
  
 -  // fixed priority: wr0, wr1, wr2, rd0, rd1, rd2
-+  // fixed priority: wr0, wr1, wr2, rd0, rd1, rd2, with rd0 first on its turn
-+  // A host write keeps its place, since it never meets a host read.
-+  assign host_first = rd_here[0] & host_turn & ~wr_here[2];
++  // fixed priority: wr0, wr1, wr2, rd0, rd1, rd2, with rd0 first when it is ahead
++  // The host read is ahead when it has the turn and was refused in the last cycle, so the term
++  // comes from two flops: the fill grants, which cross the die, never wait for the host read's
++  // request. The host read engine asks again for the same bank after a refusal, so a held fill
++  // always yields to a read. A host write keeps its place, since it never meets a host read.
++  assign host_ahead = host_turn & host_wait;
++  assign ahead      = host_ahead & ~wr_here[2];
++  assign host_first = rd_here[0] & ahead;
 +
    always_comb begin
 -    wr_gnt[0] = wr_here[0];
@@ -109,29 +116,35 @@
 +    wr_first[0] = wr_here[0];
 +    wr_first[1] = wr_here[1] & ~wr_here[0];
 +    wr_first[2] = wr_here[2] & ~|wr_here[1:0];
-+    wr_gnt[0]   = wr_first[0] & ~host_first;
-+    wr_gnt[1]   = wr_first[1] & ~host_first;
++    wr_gnt[0]   = wr_first[0] & ~ahead;
++    wr_gnt[1]   = wr_first[1] & ~ahead;
 +    wr_gnt[2]   = wr_first[2];
-+    rd_gnt[0]   = rd_here[0] & ~wr_here[2] & (host_turn | ~|wr_here[1:0]);
++    rd_gnt[0]   = rd_here[0] & ~wr_here[2] & (host_ahead | ~|wr_here[1:0]);
 +    rd_gnt[1]   = rd_here[1] & ~|wr_here & ~rd_here[0];
 +    rd_gnt[2]   = rd_here[2] & ~|wr_here & ~|rd_here[1:0];
 +  end
 +
-+  // turn between fill writes and host reads, moved by every grant to either side
++  // turn between fill writes and host reads, moved by every grant to either side, and the host
++  // read's refusal
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      host_turn <= 1'b0;
-+    end else if (wr_gnt[0] || wr_gnt[1]) begin
-+      host_turn <= 1'b1;
-+    end else if (rd_gnt[0]) begin
-+      host_turn <= 1'b0;
++      host_wait <= 1'b0;
++    end else begin
++      if (wr_gnt[0] || wr_gnt[1]) begin
++        host_turn <= 1'b1;
++      end else if (rd_gnt[0]) begin
++        host_turn <= 1'b0;
++      end
++      host_wait <= rd_here[0] & ~rd_gnt[0];
 +    end
    end
  
    // macro inputs
++  // A held fill writes nothing, and the address is the host read's when it goes ahead.
    assign sram_enable = |wr_here | |rd_here;
 -  assign sram_write  = |wr_here;
-+  assign sram_write  = |wr_here & ~host_first;
++  assign sram_write  = |wr_here & ~ahead;
  
 +  // The write data follow the writers' own order, which a granted read leaves unused, so the
 +  // host read's turn stays off the 64-bit select.
