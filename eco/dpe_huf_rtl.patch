@@ -92,7 +92,7 @@
  
    // requests for this bank
    always_comb begin
-@@ -44,26 +51,58 @@
+@@ -44,32 +51,69 @@
      end
    end
  
@@ -145,21 +145,37 @@
    assign sram_enable = |wr_here | |rd_here;
 -  assign sram_write  = |wr_here;
 +  assign sram_write  = |wr_here & ~ahead;
++
++  // The address and write data follow the base's order, and the host read's address takes over
++  // on its own term, so the host read's turn stays off the 64-bit select.
++  logic [2:0] rd_first;
++  logic [8:0] first_addr;
  
-+  // The write data follow the writers' own order, which a granted read leaves unused, so the
-+  // host read's turn stays off the 64-bit select.
    always_comb begin
-     sram_addr  = 9'd0;
-     sram_wdata = 64'd0;
+-    sram_addr  = 9'd0;
+-    sram_wdata = 64'd0;
++    rd_first[0] = rd_here[0] & ~|wr_here;
++    rd_first[1] = rd_here[1] & ~|wr_here & ~rd_here[0];
++    rd_first[2] = rd_here[2] & ~|wr_here & ~|rd_here[1:0];
++    first_addr  = 9'd0;
++    sram_wdata  = 64'd0;
      for (int k = 0; k < 3; k++) begin
-       if (wr_gnt[k]) begin
+-      if (wr_gnt[k]) begin
 -        sram_addr  = sram_addr | wr_addr[9*k +: 9];
-+        sram_addr = sram_addr | wr_addr[9*k +: 9];
-+      end
 +      if (wr_first[k]) begin
++        first_addr = first_addr | wr_addr[9*k +: 9];
          sram_wdata = sram_wdata | wr_data[64*k +: 64];
        end
-       if (rd_gnt[k]) begin
+-      if (rd_gnt[k]) begin
+-        sram_addr = sram_addr | rd_addr[9*k +: 9];
++      if (rd_first[k]) begin
++        first_addr = first_addr | rd_addr[9*k +: 9];
+       end
+     end
++    sram_addr = host_first ? rd_addr[8:0] : first_addr;
+   end
+ 
+   // capture register, straight on the macro output
 --- a/rtl/dpe_directory.sv
 +++ b/rtl/dpe_directory.sv
 @@ -132,7 +132,7 @@
