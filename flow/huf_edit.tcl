@@ -314,13 +314,16 @@ set rd_bank [lmap bit {0 1 2 3} { huf_net "rd_bank\[$bit\]" }]
 set fill_request [lmap writer {0 1} { [[huf_inst "u_fill$writer/wr_req\$_DFFE_PN0P_"] findITerm Q] getNet }]
 
 # Bank arbiters
-# A host read on its turn (host_first) takes the bank from both fills. The write data keep the
-# writers' own order, so only the address, the write enable, the read tag and the turn change.
-set host_first {}
+# The host read is ahead when its turn flop and its refusal flop are both set. Inside the bank a
+# host write keeps its place, so the term there also takes the host write's decode. The write
+# data keep the writers' own order, so only the address, the write enable, the read tag and the
+# two flops change.
+set ahead_flags {}
 set rd_addr [lmap bit {0 1 2 3 4 5 6 7 8} { huf_net "rd_addr\[$bit\]" }]
 for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0_"] ne "NULL" } { incr bank } {
   set prefix "g_bank\[$bank\].u_bank"
   set unit bank$bank
+  set high [huf_net "spare_${unit}_high"]
 
   # request decodes of the host reader and the host writer for this bank
   set leaves [linsert $rd_bank 0 $rd_req0]
@@ -330,48 +333,59 @@ for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0
   set write_here_n [huf_search $wr_req2 $prefix $leaves \
     [huf_equal {r b0 b1 b2 b3} "!(\$value(r) && (\$value(b0) | \$value(b1) << 1 | \$value(b2) << 2 | \$value(b3) << 3) == $bank)"]]
 
-  # turn flop from a spare, named as synthesis names the patched register
+  # turn and refusal flops from the spares, named as synthesis names the patched registers
+  set tag [huf_inst "$prefix/issued_tag\[0\]\$_DFF_PN0_"]
+  set reset [[$tag findITerm RESET_B] getNet]
   set turn [huf_spare $unit sg13g2_sdfrbpq_1]
   $turn rename [string map {[ \\[ ] \\]} "$prefix/host_turn\$_DFFE_PN0P_"]
-  incr ::huf_renamed
-  set tag [huf_inst "$prefix/issued_tag\[0\]\$_DFF_PN0_"]
+  set wait [huf_spare $unit sg13g2_sdfrbpq_1]
+  $wait rename [string map {[ \\[ ] \\]} "$prefix/host_wait\$_DFF_PN0_"]
+  incr ::huf_renamed 2
   set host_turn [[$turn findITerm Q] getNet]
+  set host_wait [[$wait findITerm Q] getNet]
 
-  set turn_free [huf_new_net "$prefix/turn_free"]
+  # ahead flag for the grant copy
+  set ahead_n [huf_new_net "$prefix/host_ahead_n"]
   set gate [huf_spare $unit sg13g2_nand2_1]
-  huf_connect $gate A $host_turn B $write_here_n Y $turn_free
+  huf_connect $gate A $host_turn B $host_wait Y $ahead_n
+  lappend ahead_flags $ahead_n
+
+  set ahead_free [huf_new_net "$prefix/ahead_free"]
+  set gate [huf_cell sg13g2_nand3_1 "huf_bank${bank}_ahead"]
+  huf_connect $gate A $host_turn B $host_wait C $write_here_n Y $ahead_free
 
   set first [huf_new_net "$prefix/host_first"]
   set gate [huf_spare $unit sg13g2_nor2_1]
-  huf_connect $gate A $read_here_n B $turn_free Y $first
-  lappend host_first $first
+  huf_connect $gate A $read_here_n B $ahead_free Y $first
 
-  set first_n [huf_new_net "$prefix/host_first_n"]
-  set gate [huf_spare $unit sg13g2_inv_1]
-  huf_connect $gate A $first Y $first_n
-
-  # write enable, off on the host read's turn
+  # write enable, off while the host read is ahead
   set write [huf_net "g_bank\[$bank\].sram_write"]
   set base_write [huf_cut_driver $write "$prefix/sram_write_base"]
   set write_n [huf_new_net "$prefix/sram_write_n"]
   set gate [huf_spare $unit sg13g2_nand2_1]
-  huf_connect $gate A $base_write B $first_n Y $write_n
+  huf_connect $gate A $base_write B $ahead_free Y $write_n
   set gate [huf_spare $unit sg13g2_inv_1]
   huf_connect $gate A $write_n Y $write
 
   # read tag of the host read
-  # The A21OI with both AND inputs on host_first is a NOR, and the NOR2 with both inputs on one
-  # net is an inverter.
+  # The A21OI with both AND inputs on host_first is a NOR.
   set grant [[$tag findITerm D] getNet]
   set grant_n [huf_new_net "$prefix/host_read_granted_n"]
   set gate [huf_spare $unit sg13g2_a21oi_1]
   huf_connect $gate A1 $first A2 $first B1 $grant Y $grant_n
   set granted [huf_new_net "$prefix/host_read_granted"]
-  set gate [huf_spare $unit sg13g2_nor2_1]
-  huf_connect $gate A $grant_n B $grant_n Y $granted
+  set gate [huf_spare $unit sg13g2_inv_1]
+  huf_connect $gate A $grant_n Y $granted
   huf_connect $tag D $granted
 
-  # address of the host read on its turn
+  # refusal: the host read asks for this bank and is not granted
+  # The O21AI with B1 tied high is a NOR.
+  set refused [huf_new_net "$prefix/host_wait_next"]
+  set gate [huf_spare $unit sg13g2_o21ai_1]
+  huf_connect $gate A1 $read_here_n A2 $granted B1 $high Y $refused
+  huf_connect $wait D $refused RESET_B $reset
+
+  # address of the host read when it goes ahead
   # Each bit comes from the branch of the host read address's buffer tree that already reaches
   # this bank's own address logic, not from the tree's root beside the host read engine: from
   # the root, 12 banks' multiplexers hung on one inverter across the die (run huf-2).
@@ -394,54 +408,66 @@ for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0
 
   # next turn: a fill grant sets it, a host read grant clears it
   # The fill grant ports of a bank hold the writers' own order, so they never come together and
-  # the XOR is their OR. On the host's turn a fill is granted only without host_first.
+  # the XOR is their OR. While the turn is set no fill grant can clear it, so the next turn is
+  # then the host read's refusal or absence.
   set fill_first [huf_new_net "$prefix/fill_first"]
   set gate [huf_spare $unit sg13g2_xor2_1]
   huf_connect $gate A [huf_net "bank_wr_gnt\[[expr {3 * $bank}]\]"] B [huf_net "bank_wr_gnt\[[expr {3 * $bank + 1}]\]"] X $fill_first
   set next [huf_new_net "$prefix/host_turn_next"]
   set gate [huf_spare $unit sg13g2_mux2_1]
-  huf_connect $gate A0 $fill_first A1 $first_n S $host_turn X $next
-  huf_connect $turn D $next RESET_B [[$tag findITerm RESET_B] getNet]
+  huf_connect $gate A0 $fill_first A1 $grant_n S $host_turn X $next
+  huf_connect $turn D $next RESET_B $reset
 }
-if { [llength $host_first] != 12 } {
-  error "hit-under-fill patch: [llength $host_first] bank arbiters found, 12 expected"
+if { [llength $ahead_flags] != 12 } {
+  error "hit-under-fill patch: [llength $ahead_flags] bank arbiters found, 12 expected"
 }
 
 # Grant copy
-# A host read goes ahead in exactly one bank when that bank's host_first is set, so their OR
-# is the copy's read-ahead term. The conflict terms of the two fills with the host read come
-# from the copy's own logic. The banks are ORed by SRAM column first (banks 0, 3, 6 and 9 share
-# one, as the floorplan stacks them), so that each first gate gathers one column's arbiters,
-# and the gates that cross the die have the stronger drive of their kind.
+# At most one bank's flag is set, and only while the host read asks for that bank, so the host
+# read is granted on its request and any flag. The flags are ORed by SRAM column first (banks 0,
+# 3, 6 and 9 share one, as the floorplan stacks them), so that each first gate gathers one
+# column's arbiters.
 set groups {}
 set group_gates {}
 foreach start {0 1 2} {
-  set group [huf_new_net "read_ahead_n_$start"]
-  set gate [huf_cell sg13g2_nor4_2 "huf_read_ahead_$start"]
-  huf_connect $gate A [lindex $host_first $start] B [lindex $host_first [expr {$start + 3}]] \
-    C [lindex $host_first [expr {$start + 6}]] D [lindex $host_first [expr {$start + 9}]] Y $group
+  set group [huf_new_net "read_ahead_column_$start"]
+  set gate [huf_cell sg13g2_nand4_1 "huf_read_ahead_$start"]
+  huf_connect $gate A [lindex $ahead_flags $start] B [lindex $ahead_flags [expr {$start + 3}]] \
+    C [lindex $ahead_flags [expr {$start + 6}]] D [lindex $ahead_flags [expr {$start + 9}]] Y $group
   lappend groups $group
   lappend group_gates $gate
 }
-set read_ahead [huf_new_net read_ahead]
-set read_ahead_gate [huf_cell sg13g2_nand3_1 huf_read_ahead]
-huf_connect $read_ahead_gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] Y $read_ahead
-set read_ahead_n [huf_new_net read_ahead_n]
-set read_ahead_n_gate [huf_cell sg13g2_and3_2 huf_read_ahead_n]
-huf_connect $read_ahead_n_gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] X $read_ahead_n
+set any_ahead [huf_new_net read_ahead_any]
+set any_gate [huf_cell sg13g2_or3_1 huf_read_ahead]
+huf_connect $any_gate A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] X $any_ahead
 
 # host read grant
 set grant [huf_net {rd_gnt[0]}]
 set base_grant [huf_cut_driver $grant rd_gnt_base_0]
-set gate [huf_cell sg13g2_or2_2 huf_rd_gnt_0]
-huf_connect $gate A $base_grant B $read_ahead X $grant
+set gate [huf_cell sg13g2_a21o_2 huf_rd_gnt_0]
+huf_connect $gate A1 $rd_req0 A2 $any_ahead B1 $base_grant X $grant
 
-# fill grants, each held off where its bank is the host read's
+# fill grants, each held while the flag of its own bank is set
+# Each fill selects its bank's flag with four 4:1 multiplexers on its bank number. Bank numbers
+# 12 to 15 select a constant high, which holds nothing.
+set tie_high [huf_net spare_directory_high]
 foreach writer {0 1} {
+  set select [lmap bit {0 1 2 3} { huf_net "wr_bank\[[expr {4 * $writer + $bit}]\]" }]
+  set quarters {}
+  foreach quarter {0 1 2} {
+    set net [huf_new_net "fill_ahead_n_${writer}_$quarter"]
+    set gate [huf_cell sg13g2_mux4_1 "huf_fill_ahead_${writer}_$quarter"]
+    huf_connect $gate A0 [lindex $ahead_flags [expr {4 * $quarter}]] A1 [lindex $ahead_flags [expr {4 * $quarter + 1}]] \
+      A2 [lindex $ahead_flags [expr {4 * $quarter + 2}]] A3 [lindex $ahead_flags [expr {4 * $quarter + 3}]] \
+      S0 [lindex $select 0] S1 [lindex $select 1] X $net
+    lappend quarters $net
+  }
+  set held_n [huf_new_net "fill_free_$writer"]
+  set gate [huf_cell sg13g2_mux4_1 "huf_fill_ahead_$writer"]
+  huf_connect $gate A0 [lindex $quarters 0] A1 [lindex $quarters 1] A2 [lindex $quarters 2] A3 $tie_high \
+    S0 [lindex $select 2] S1 [lindex $select 3] X $held_n
+
   set request [lindex $fill_request $writer]
-  set leaves [concat [list $request] [lmap bit {0 1 2 3} { huf_net "wr_bank\[[expr {4 * $writer + $bit}]\]" }] $rd_bank]
-  set conflict_n [huf_search $request "" $leaves \
-    [huf_equal {r w0 w1 w2 w3 b0 b1 b2 b3} {!($value(r) && $value(w0) == $value(b0) && $value(w1) == $value(b1) && $value(w2) == $value(b2) && $value(w3) == $value(b3))}]]
   if { $writer == 0 } {
     # The base grants fill 0 at once, so its request and grant share a net, and the fill engine
     # reads its grant on the pin of each cell that takes the net twice. It is the pin whose
@@ -470,11 +496,8 @@ foreach writer {0 1} {
     set grant [huf_net {wr_gnt[1]}]
     set base_grant [huf_cut_driver $grant wr_gnt_base_1]
   }
-  set held [huf_new_net "wr_gnt_held_$writer"]
-  set gate [huf_cell sg13g2_o21ai_1 "huf_wr_gnt_held_$writer"]
-  huf_connect $gate A1 $read_ahead_n A2 $conflict_n B1 $base_grant Y $held
-  set gate [huf_cell sg13g2_inv_1 "huf_wr_gnt_$writer"]
-  huf_connect $gate A $held Y $grant
+  set gate [huf_cell sg13g2_and2_1 "huf_wr_gnt_$writer"]
+  huf_connect $gate A $base_grant B $held_n X $grant
 }
 
 # Directory hit
@@ -723,14 +746,9 @@ while { [llength $unplaced] > 0 } {
   set unplaced $left
 }
 
-# The read-ahead gates sit between the arbiters and the grants: each column's gate at the middle
-# of its four arbiters' host_first drivers, and the two gates that join the columns at the
-# middle of the column gates and of the grants that they feed.
+# Each column's read-ahead gate sits at the middle of its four arbiters' flag drivers.
 foreach gate $group_gates {
   huf_put $gate [huf_pin_points $gate input]
-}
-foreach gate [list $read_ahead_gate $read_ahead_n_gate] {
-  huf_put $gate [concat [huf_pin_points $gate input] [huf_pin_points $gate output]]
 }
 
 utl::info FLW 970 "Hit-under-fill patch: $::huf_added cells added, $::huf_renamed spare flops renamed,\
