@@ -398,11 +398,12 @@ Hit-under-fill stepping
 -----------------------
 
 The second stepping changes two rules (*Dunstable-DPE specification*, Hit-under-fill
-stepping). A lookup hits on a valid sector of a FILLING line too, and a bank whose fill and
-host read both wait grants the side that it did not grant last. The first is a rule of the
-line protocol, so it goes into the lookup pipeline model as the constant
-``HIT_UNDER_FILL``. The second lives in the bank arbiters, below the directory, which neither
-model clocks, so it gets a small model of its own, ``bank_turns.m``.
+stepping). A lookup hits on a valid sector of a FILLING line too, and a bank lets a host read
+go ahead of its fills once it has granted a fill last and refused the host read in the
+previous cycle. The first is a rule of the line protocol, so it goes into the lookup
+pipeline model as the constant ``HIT_UNDER_FILL``. The second lives in the bank arbiters,
+below the directory, which neither model clocks, so it gets a small model of its own,
+``bank_turns.m``.
 
 Lookup pipeline under the new hit rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,6 +429,18 @@ the line that no stream has taken yet, or the bank's other entry, whose writes n
 sector's valid bit is set one cycle after its last word is granted, when the landed event
 reaches the directory, and lookups see it from the next cycle on. The arbiter grants as
 ``dpe_bank`` does, with the turn rule as the constant ``TURN_RULE``.
+
+The stepping's rule is ``AFTER_REFUSAL``, which the model checks by default. The arbiter
+keeps the two flops of ``dpe_bank``. ``host_turn`` is set by a fill grant and cleared by a
+host read grant, and ``host_wait`` is set in a cycle in which the host read asks and is
+refused, and cleared in any other cycle. While both are set the fills are held, whether or
+not the host read asks, and the host read is granted if it asks. The fills are held by the
+flops alone, so a held fill with no host read asking would leave the bank idle for a cycle.
+In the block the host read could then be asking for another bank, and the grant copy in
+``dpe`` would grant it whatever that bank decides. The model asserts that it never happens. The earlier rules stay in the model
+as ``FILL_FIRST`` (the base), ``EVERY_GRANT`` (the first arbitration of the stepping, in
+which the host read went ahead whenever ``host_turn`` was set and it asked) and
+``CONTESTED``.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +468,8 @@ reaches the directory, and lookups see it from the next cycle on. The arbiter gr
      - Checked as
    * - A host read never reads a word that no fill has written.
      - Assertion at every granted host read
+   * - The fills are held only in a cycle in which the host read asks for the bank.
+     - Assertion in every cycle
    * - A sector is valid only once all its words are written.
      - Invariant
    * - Once its first beat has left, a sector leaves a beat every cycle until its last, so
@@ -474,9 +489,11 @@ and stray fill beats.
 Results of the stepping
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both pass. The figures come from ``make model MODEL_THREADS=3 MODEL_NAMES="lookup_pipeline_huf
-bank_turns"``, with rumur 2025.02.02, three threads for the pipeline model and one for the
-bank model, ``cc -O2 -mcx16`` and the limit of 300 s.
+Both pass, with rumur 2025.02.02, ``cc -O2 -mcx16`` and the limit of 300 s. The bank model
+under ``AFTER_REFUSAL`` was run alone as ``make build/model/bank_turns.log MODEL_THREADS=4``.
+The pipeline model's figures come from the earlier ``make model MODEL_THREADS=3
+MODEL_NAMES="lookup_pipeline_huf bank_turns"``. The pipeline model does not clock the bank
+arbiters, so the new rule leaves it unchanged, and it was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +507,9 @@ bank model, ``cc -O2 -mcx16`` and the limit of 300 s.
      - 21,974,458
      - 277
    * - ``bank_turns``
-     - 46,119
-     - 154,169
-     - 2
+     - 63,819
+     - 220,011
+     - 3
 
 The pipeline model takes longer than the base's 167 s because it ran on three threads, not
 eight, and its line reads land sector by sector. It stays within the limit, with the
@@ -503,9 +520,13 @@ variant still explores exactly the figures above (4,148,968 states and 19,981,26
 Turn rules
 ~~~~~~~~~~
 
-The bank model was also run on one thread with the other turn rules and with the valid bit
-left out of the hit, each from a copy of ``bank_turns.m`` with the constant or the line
-changed.
+The bank model was also run with the other turn rules and with two faults put in, each
+from a copy of ``bank_turns.m`` in ``build/model`` with the constant or the line changed and
+its own target of ``model/model.mk``. The copies that pass ran on four threads. ``host_wait``
+stays clear under the earlier rules, so they explore exactly the states that they did before
+the flop was added. The copies that fail ran on one thread, because with more threads the
+number of states before the error changes from run to run (2,815 and 4,073 in two runs of
+``FILL_FIRST`` on four threads).
 
 .. list-table::
    :header-rows: 1
@@ -515,13 +536,25 @@ changed.
    * - ``TURN_RULE`` = ``FILL_FIRST``, the base's fill writes first
      - Fails "no gap inside a sector" after 5,343 states. The fill of the line's second
        sector holds the host's reads of the first, and the stream stops in mid-sector.
+   * - ``TURN_RULE`` = ``EVERY_GRANT``, a turn on every grant without ``host_wait``
+     - Passes, 46,119 states and 154,169 rules fired.
    * - ``TURN_RULE`` = ``CONTESTED``, a turn only in cycles in which both wait
      - Passes, 77,715 states.
+   * - ``host_wait`` kept once set, instead of cleared in a cycle without a refusal
+     - Fails "fills held with no host read asking" after 14,223 states. After a refusal, a
+       host read grant and a fill grant, the fills are held while the host read engine has
+       finished the first sector and has no word of the second to ask for.
    * - The hit without the sector's valid bit
      - Fails "host read of a word that has not been written" after 15 states.
 
-The rule that turns only in contested cycles passes too, because the host read engine asks
-again in the cycle after a refused read. While the fill and the host both keep asking, every
-cycle is contested, and the two rules grant alike. The case of one slot in three (DR-3 in
-*Dunstable-DPE design review*) needs a host that asks only every other cycle. The stepping
-keeps the rule that turns on every grant, which does not depend on how the host asks.
+The three rules that take turns all pass, because the host read engine asks again in the
+cycle after a refused read. While the fill and the host both keep asking, every cycle is
+contested, and the rules grant alike once the first refusal has been made. The case of one
+slot in three (DR-3 in *Dunstable-DPE design review*) needs a host that asks only every
+other cycle. ``AFTER_REFUSAL`` depends on the engine asking again, as ``CONTESTED`` does,
+and the assertion above is what holds the model to it. The stepping takes it anyway, since
+its fill grants no longer wait for the host read's request, and the block's timing needs
+that (*Dunstable-DPE specification*, Bank arbitration). In the first contested cycle after
+an uncontested fill grant it grants the fill, where ``EVERY_GRANT`` granted the host read,
+so the host read waits one cycle more there. The properties show that the sector still
+streams without a gap.

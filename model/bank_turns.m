@@ -11,7 +11,8 @@ const
   FILL_FIRST : 0;
   EVERY_GRANT : 1;
   CONTESTED : 2;
-  TURN_RULE : EVERY_GRANT;
+  AFTER_REFUSAL : 3;
+  TURN_RULE : AFTER_REFUSAL;
 
 type
   word_id : 0 .. WORDS - 1;
@@ -48,6 +49,7 @@ var
 
   -- bank
   host_turn : boolean;
+  host_wait : boolean;
 
   -- host read engine
   active : boolean;
@@ -88,8 +90,12 @@ begin
   return head_valid & queue_count + (flight1 ? 1 : 0) + (flight2 ? 1 : 0) < 2;
 end;
 
-function host_ahead () : boolean;
+-- The rule of the stepping holds the fills from the two flops alone, whether or not the host asks
+function fills_held () : boolean;
 begin
+  if TURN_RULE = AFTER_REFUSAL then
+    return host_turn & host_wait;
+  endif;
   return TURN_RULE != FILL_FIRST & host_request() & host_turn;
 end;
 
@@ -98,7 +104,7 @@ begin
   if !fills[f].req then
     return true;
   endif;
-  return !host_ahead() & (f = 0 | !fills[0].req);
+  return !fills_held() & (f = 0 | !fills[0].req);
 end;
 
 -- A stream that is free may offer its next beat, and one that starts a sector names it
@@ -128,6 +134,7 @@ var
   offer : array [fill_id] of boolean;
   choice : array [fill_id] of target_id;
   fills_ask : boolean;
+  held : boolean;
   host_first : boolean;
   fill_gnt : array [fill_id] of boolean;
   host_gnt : boolean;
@@ -179,11 +186,15 @@ begin
 
   -- bank arbiter
   fills_ask := fills[0].req | fills[1].req;
-  host_first := TURN_RULE != FILL_FIRST & bank_req & host_turn;
-  fill_gnt[0] := fills[0].req & !host_first;
-  fill_gnt[1] := fills[1].req & !fills[0].req & !host_first;
+  held := fills_held();
+  host_first := held & bank_req;
+  fill_gnt[0] := fills[0].req & !held;
+  fill_gnt[1] := fills[1].req & !fills[0].req & !held;
   host_gnt := bank_req & (!fills_ask | host_first);
-  if TURN_RULE = EVERY_GRANT then
+  -- A fill held while no host read asks wastes the cycle, and in the block the grant copy would
+  -- then pass a host read of another bank without its bank's grant.
+  assert !held | bank_req "fills held with no host read asking";
+  if TURN_RULE = EVERY_GRANT | TURN_RULE = AFTER_REFUSAL then
     if fill_gnt[0] | fill_gnt[1] then
       host_turn := true;
     elsif host_gnt then
@@ -193,6 +204,9 @@ begin
     if fills_ask & bank_req then
       host_turn := !host_turn;
     endif;
+  endif;
+  if TURN_RULE = AFTER_REFUSAL then
+    host_wait := bank_req & !host_gnt;
   endif;
 
   issue := host_gnt;
@@ -383,6 +397,7 @@ begin
     undefine fills[f].stream_word;
   end;
   host_turn := false;
+  host_wait := false;
   active := true;
   look_req := true;
   look_block := 0;
