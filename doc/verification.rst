@@ -476,24 +476,54 @@ beside fills, and those spans are held to 128 cycles too.
        a new read of the same line must issue a new line read and return
        flash data.
 
-The ``collide+fill_stream+landed_hit+unlanded_read+alternation+fill_reset``
-run passes on the patched RTL, with ``FIGURE sector_cycles 128`` from
-``fill_stream``, the longest span of every sector in the run that streamed
-beside a fill into its bank, the eight of ``fill_stream`` among them.
-Sign-off takes ``sector_cycles`` from the workload run, which printed 128, and
-``hit_latency_cycles`` 7, on the same RTL. No test of the stepping fails, so
-there is no miss to list.
+The bench was left as it was when each bank arbiter took its second flop,
+``host_wait`` (*Dunstable-DPE specification*, Bank arbitration). At the ports
+the new rule differs from the first one only in the first contested cycle
+after a fill grant that no host read contested. The fill now wins that cycle
+and the host read follows one cycle later, where before the host read went
+first. A first read of a hit under fill therefore takes 8 cycles whenever a
+fill asks for its bank in that cycle and 7 otherwise, which ``landed_hit``
+already allows while a fill goes on in the bank. The span checks and the
+``fill_ready`` checks hold under both rules, since a fill is still held only
+in a cycle in which the host read is granted its bank.
+
+Sign-off's bench check on this patch (``signoff run signoff/dpe_huf.toml
+--only lock,design,bench -j 4``) passes all twelve runs with no check failed,
+in 10.8 s of CPU time (``rtl_simulation_s``). Two runs print figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Run
+     - Checks passed
+     - Figures
+   * - ``workload``
+     - 84,959
+     - ``hit_latency_cycles`` 7, ``sector_cycles`` 128, both taken by
+       sign-off
+   * - ``collide+fill_stream+landed_hit+unlanded_read+alternation+fill_reset``
+     - 87,404
+     - ``sector_cycles`` 128 from ``fill_stream``
+
+The ``fill_stream`` figure is the longest span of every sector in its run that
+streamed beside a fill into its bank, the eight of ``fill_stream`` among them.
+That run measured 47 hit latencies and 145 read sector spans, and no test of
+the stepping fails, so there is no miss to list.
 
 The bench does not check that the bank turns start with the fill after a core
 reset, since the first contested cycle after a reset is not visible at the
 ports apart from a one-cycle difference in the first hit's latency, which the
 interface allows either way.
 
-Sign-off's mutant check on the patched RTL and bench caught 28 of 30 mutants
-over all modules and 17 of 20 in control logic. Four of the five survivors
-are the base's, with the reasons given under Not checked (the two SRAM
-wrappers' read enables, the host write engine's word ready, and
-``write_here[9]`` in the directory's dirty update). The fifth is new.
+Sign-off's mutant check has not been run on this patch. On the patch before
+``host_wait`` was added, it caught 28 of 30 mutants over all modules and 17 of
+20 in control logic. Four of the five survivors are the base's, with the
+reasons given under Not checked (the two SRAM wrappers' read enables, the host
+write engine's word ready, and ``write_here[9]`` in the directory's dirty
+update). The fifth was new. The grant copy of ``dpe`` has since lost the host
+write term in which it lay, and the same term now stands in each bank's
+``ahead``, so a mutant of it there would meet the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -501,9 +531,9 @@ wrappers' read enables, the host write engine's word ready, and
 
    * - Mutant
      - Why no port shows it
-   * - The host write term of ``read_ahead`` in the grant copy of ``dpe``
-       held at 1, so a host read goes ahead on its turn even when a host
-       write asks for the same bank
+   * - The host write term of ``read_ahead`` in the earlier grant copy of
+       ``dpe`` held at 1, so a host read goes ahead on its turn even when a
+       host write asks for the same bank
      - A host write and a host read never ask for a bank in the same cycle,
        because one task executes at a time. A write task completes at the
        bank grant of its last word, before ``host_cmd_ready`` rises again,
