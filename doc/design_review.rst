@@ -52,8 +52,11 @@ against the same rules as the first floorplan.
        While a line filled, the host got one bank cycle in three, so a sector
        took 192 cycles.
      - moderate
-     - When both wait, the bank grants the side that was not granted in the
-       previous cycle, updated on every grant.
+     - A host read that was refused in the previous cycle goes ahead of the
+       fills when the bank granted a fill last, so the two sides alternate
+       while both keep asking. The rule was first the side not granted
+       last, and became the refused read's turn when the fills' grants had
+       to come from flops (run huf-5).
      - Test fill_stream of the ``dpe_huf`` bench, in its collide run, which
        streams a sector from each of eight filling lines while the rest of
        the line fills into the bank and measures ``sector_cycles`` at 128,

@@ -602,11 +602,12 @@ Bank turns
 ~~~~~~~~~~
 
 Each bank remembers which of the two sides, fill writes or host reads, it
-granted last. When a fill beat and a host read wait for the bank in the same
-cycle, the side that was not granted last wins, and every grant to either side
-counts, contested or not. After a core reset the fill goes first. ``fill0``
-still wins over ``fill1``, and drain reads still wait for a cycle that no fill
-and no host read uses.
+granted last, and whether it refused the host read in the previous cycle. A
+host read that was refused in the previous cycle goes ahead of the fills when
+the bank granted a fill last. Otherwise the fill wins, as in the base, and
+every grant to either side counts, contested or not. After a core reset the
+fill goes first. ``fill0`` still wins over ``fill1``, and drain reads still
+wait for a cycle that no fill and no host read uses.
 
 The host asks again in the cycle after a refused read, so a fill and the host
 that both keep asking for one bank are granted in alternate cycles. A sector
@@ -636,8 +637,9 @@ bank, and add to the other rows.
        previous sector until the sector has landed, and the stream then goes
        on in data order.
    * - A fill beat and a host read wanting one bank in the same cycle
-     - The side that the bank did not grant last wins, as above. Which beat
-       of a fill stream is delayed by a host read is free.
+     - The fill wins, unless the host read was refused in the previous cycle
+       and the bank granted a fill last, as above. Which beat of a fill
+       stream is delayed by a host read is free.
    * - A write task on a filling line
      - As in the base. ``host_wr_ready`` stays low until every requested
        sector has landed and the line is CLEAN.

@@ -1119,19 +1119,17 @@ Size of the change
 
 The change adds two flops to each bank arbiter, 24 in all, on the two spare
 flops beside each arbiter, and none in the directory. Counted from the patch, it
-needs about 170 cells before timing repair: about ten in each arbiter, about 25
-in the grant copy of ``dpe``, at most one for each of the 24 directory entries
-and a few for the ``ID`` step (run record *huf-synth-1*, where the step was
-still in ``dpe_regs``). The spare gates beside
-each arbiter cover its new grant terms, and the directory's change removes more
-gates than it adds (426 cells fewer in synthesis).
+needs about 170 cells before timing repair: about twelve in each arbiter, of
+which all but the nine address multiplexers and one NAND3 are the arbiter's
+spare gates, about 15 in the grant copy of ``dpe``, at most one for each of the
+24 directory entries and a few for the ``ID`` step. The directory's change
+removes more gates than it adds (426 cells fewer in synthesis, run record
+*huf-synth-1*).
 
 A bank selects its write data by the writers' own order, not by the grants. The
 data are unused when the bank grants a read, and the host read's turn then
 stays off the 64-bit select, which keeps the write data path as short as in
-the base and leaves the select's cells untouched. The changed paths meet
-8.333 ns at the slow corner with over 4 ns left for wires (same run). Two new
-dependencies cross the floorplan: the fill grants wait for the host read's
-request from the middle band, and the turn flags go from the bank channels to
-the grant copy. The cells of the grant copy and of the ``ID`` step lie outside
-the directory and the arbiters, so the ECO touches them too.
+the base and leaves the select's cells untouched. One new dependency crosses
+the floorplan: the ahead flags go from the bank channels to the grant copy,
+straight from flops. The cells of the grant copy and of the ``ID`` step lie
+outside the directory and the arbiters, so the ECO touches them too.
