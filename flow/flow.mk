@@ -162,11 +162,11 @@ HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
 # cell that it changes counts against the ECO limit of 400.
 HUF_REPAIR ?= 1
 HUF_SETUP_MARGIN = 0.05
-# Its setup repair works on the worst endpoint only. On run huf-4 a repair of every failing
-# endpoint added 102 buffers and sized 121 gates and still read -1.49 ns at slow: the patch's
-# grant path crosses the die twice in one cycle (directory result, host read engine, bank
-# arbiter, read-ahead OR, host read grant), which sizing does not mend, and with the patch's 136
-# and the repeaters of its long nets the cells passed the ECO limit of 400.
+# The first repair pass works on the worst endpoint only, so that sizing cannot spend the ECO
+# limit of 400 on a path that it does not mend (run huf-4: 102 buffers and 121 sizes for
+# -1.49 ns). A second pass on the first one's routes then repairs every endpoint: on run huf-6
+# the first pass's estimates read +0.050 ns at slow, and its routes -1.088 ns, on a reset net
+# and an ahead flag's net that the ECO's router had moved.
 HUF_REPAIR_TNS = 0
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
@@ -181,6 +181,8 @@ huf: | $(DPE_FINAL)/6_final.gds
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair1))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish
