@@ -511,6 +511,26 @@ streamed beside a fill into its bank, the eight of ``fill_stream`` among them.
 That run measured 47 hit latencies and 145 read sector spans, and no test of
 the stepping fails, so there is no miss to list.
 
+One base step needed a change in the stepping's bench. The ``ports`` step
+that sends stray copies of two sectors on both streams in one cycle waited for
+the task to be ready and took that to mean a clean line. In ``dpe_huf`` a task
+is ready once its first sector has landed, so the copies could queue behind
+the line's own last sectors. A copy whose first beats crossed the port before
+the real sector's last beat was written counted as a fill beat, as the
+interface says, and ``STRAY_FILL_BEATS`` read 0x7e instead of 0x80. Sign-off's
+gate-level run with power-up seed 3 found it on run huf-5, and RTL runs of
+``test=ports`` with seeds 1 to 60 failed 12 times on the patch of that run and
+16 times on the current one, always with 0x7e. The step now also waits until
+the line has filled and both streams have been idle for four cycles, and the
+same 60 seeds pass on both patches. The base bench already keeps a gap before
+its stray copy of a landed sector.
+
+Two things the interface leaves open were seen in those runs and are not
+checked. A stray copy of a requested sector that lands before the real one is
+kept, and the real sector is counted as stray, so only a read of the sector
+would show the copy's data. A copy whose first beats arrive while the real
+sector's last beat is in flight overwrites those words of the sector.
+
 The bench does not check that the bank turns start with the fill after a core
 reset, since the first contested cycle after a reset is not visible at the
 ports apart from a one-cycle difference in the first hit's latency, which the

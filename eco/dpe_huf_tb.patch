@@ -98,7 +98,18 @@
        if (host_rd_stall_last <= command_cycle && entry != NONE && bank_quiet(entry / 2, command_cycle - 8, 1)
 --- a/tb/dpe_tb.sv
 +++ b/tb/dpe_tb.sv
-@@ -2163,6 +2163,197 @@
+@@ -774,6 +774,10 @@
+     entry = entry_of_line(line);
+     check(entry != NONE, "entry of a ready line unknown");
+     if (entry != NONE) begin
++      // The task is ready once its first sector has landed, so the rest of its line may still be
++      // on the fill streams. A copy of a sector sent before that sector is written is a fill.
++      `WAIT_UNTIL(entry_fill_pending[entry] == 0 && fill_any_last < cycle - 4, 2000,
++                  "line filled and fill streams idle");
+       inject_stray(0, entry, 2, FLASH_BEATS, 1);
+       inject_stray(1, entry, 0, FLASH_BEATS, 2);
+       quiesce(1);
+@@ -2163,6 +2167,197 @@
      check_registers();
    endtask
  
@@ -296,7 +307,7 @@
    // Run control
  
    // Neighbour and traffic settings as at the start of a run
-@@ -2183,6 +2374,8 @@
+@@ -2183,6 +2378,8 @@
      rd_hold = 0;
      fill_pause = 0;
      hold_line.delete();
@@ -305,7 +316,7 @@
      force_stream.delete();
      duplicate_next_fill = 0;
      stray_next_partial = 0;
-@@ -2223,6 +2416,11 @@
+@@ -2223,6 +2420,11 @@
        "depth_one": return 36000;
        "round_robin": return 50000;
        "write_hits": return 50000;
@@ -317,7 +328,7 @@
        default: return 10000;
      endcase
    endfunction
-@@ -2247,6 +2445,11 @@
+@@ -2247,6 +2449,11 @@
        "depth_one": test_depth_one();
        "round_robin": test_round_robin();
        "write_hits": test_write_hits();
