@@ -164,9 +164,10 @@ HUF_REPAIR ?= 1
 HUF_SETUP_MARGIN = 0.05
 # The first repair pass works on the worst endpoint only, so that sizing cannot spend the ECO
 # limit of 400 on a path that it does not mend (run huf-4: 102 buffers and 121 sizes for
-# -1.49 ns). A second pass on the first one's routes then repairs every endpoint: on run huf-6
-# the first pass's estimates read +0.050 ns at slow, and its routes -1.088 ns, on a reset net
-# and an ahead flag's net that the ECO's router had moved.
+# -1.49 ns). Two more passes, each on the routes of the one before, then repair every endpoint.
+# On run huf-6 the first pass's estimates read +0.050 ns at slow and its routes -1.088 ns, on a
+# reset net and an ahead flag's net that the ECO's router had moved, and the second pass's
+# +0.087 and -0.994 ns, on fill 1's bank number broadcast, which the patch's multiplexers join.
 HUF_REPAIR_TNS = 0
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
@@ -183,6 +184,8 @@ huf: | $(DPE_FINAL)/6_final.gds
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair1))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair2))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish
