@@ -22,44 +22,15 @@ extra_rules = false
 # Frozen from the base revision's final layout
 # Macros, pins and the clock tree stay as they are. Placement holds every other cell too, except
 # where the ECO works: the directory loses the logic that its new hit condition leaves without
-# loads, the bank arbiters take their spare flops under new names, and the repair pass sizes up
-# gates and repeaters on the host read grant path, which the legalization then moves to free
-# sites beside their old places (the 29 cells listed by name, run huf-5). The check refuses a
-# name that matches no change, and counts no diode or filler cell.
+# loads, the bank arbiters take their spare flops under new names, and the repair passes' sizing
+# made the legalization move one buffer of the top level to a free site beside its old place
+# (run huf-6). The check refuses a name that matches no change, and counts no diode or filler
+# cell.
 [frozen]
 start = "build/dpe/results/ihp-sg13g2/dpe/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*",
-  "fanout8246",
-  "fanout8257",
-  "fanout8272",
-  "load_slew14838",
-  "rebuffer14129",
-  "rebuffer14539",
-  "rebuffer14541",
-  "rebuffer14543",
-  "u_fill0/_624_",
-  "u_fill0/_625_",
-  "u_fill0/_629_",
-  "u_fill0/u_skid/_172_",
-  "u_fill0/u_skid/_177_",
-  "u_fill0/u_skid/_178_",
-  "u_fill0/u_skid/_179_",
-  "u_fill0/u_skid/_181_",
-  "u_fill0/u_skid/_184_",
-  "u_fill0/wire13422",
-  "u_fill1/u_skid/_172_",
-  "u_fill1/u_skid/_177_",
-  "u_fill1/u_skid/_178_",
-  "u_fill1/u_skid/_182_",
-  "u_host_read/_0843_",
-  "u_host_read/_0844_",
-  "u_host_read/_0903_",
-  "u_host_read/_1614_",
-  "u_host_read/_1615_",
-  "wire8273",
-  "wire8274"]
-reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn flags, and its repair pass sizes up gates and repeaters on the host read grant path, which the legalization moves beside their old places"
+except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*", "fanout10655"]
+reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn and refusal flags, and its repair passes' sizing moves one top-level buffer beside its old place"
 
 # Cells that the ECO adds, moves or resizes, together
 [[goal]]
