@@ -92,7 +92,7 @@
  
    // requests for this bank
    always_comb begin
-@@ -44,32 +51,69 @@
+@@ -44,32 +51,70 @@
      end
    end
  
@@ -141,10 +141,11 @@
    end
  
    // macro inputs
-+  // A held fill writes nothing, and the address is the host read's when it goes ahead.
++  // The write enable drops only when the host read is granted ahead, as the address then is
++  // the read's. The base's other terms share the write decode, so this keeps them as they were.
    assign sram_enable = |wr_here | |rd_here;
 -  assign sram_write  = |wr_here;
-+  assign sram_write  = |wr_here & ~ahead;
++  assign sram_write  = |wr_here & ~host_first;
 +
 +  // The address and write data follow the base's order, and the host read's address takes over
 +  // on its own term, so the host read's turn stays off the 64-bit select.

@@ -358,12 +358,18 @@ for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0
   set gate [huf_spare $unit sg13g2_nor2_1]
   huf_connect $gate A $read_here_n B $ahead_free Y $first
 
-  # write enable, off while the host read is ahead
+  # write enable, off while the host read goes ahead
+  # The base's drain grants, enable and address logic share the write decode's net. Dropped on
+  # host_first alone, it differs from the base only where those terms do not depend on it.
+  # The NOR2 with both inputs on one net is an inverter.
+  set first_n [huf_new_net "$prefix/host_first_n"]
+  set gate [huf_spare $unit sg13g2_nor2_1]
+  huf_connect $gate A $first B $first Y $first_n
   set write [huf_net "g_bank\[$bank\].sram_write"]
   set base_write [huf_cut_driver $write "$prefix/sram_write_base"]
   set write_n [huf_new_net "$prefix/sram_write_n"]
   set gate [huf_spare $unit sg13g2_nand2_1]
-  huf_connect $gate A $base_write B $ahead_free Y $write_n
+  huf_connect $gate A $base_write B $first_n Y $write_n
   set gate [huf_spare $unit sg13g2_inv_1]
   huf_connect $gate A $write_n Y $write
 
