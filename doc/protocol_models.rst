@@ -435,9 +435,11 @@ keeps the two flops of ``dpe_bank``. ``host_turn`` is set by a fill grant and cl
 host read grant, and ``host_wait`` is set in a cycle in which the host read asks and is
 refused, and cleared in any other cycle. While both are set the fills are held, whether or
 not the host read asks, and the host read is granted if it asks. The fills are held by the
-flops alone, so a held fill with no host read asking would leave the bank idle for a cycle.
-In the block the host read could then be asking for another bank, and the grant copy in
-``dpe`` would grant it whatever that bank decides. The model asserts that it never happens. The earlier rules stay in the model
+flops alone, so a held fill with no host read asking would lose a cycle. In the block the
+bank would then still write the held beat, since its write enable drops only when the host
+read is granted ahead, and the fill engine would send the same beat again. The host read could
+also be asking for another bank, and the grant copy in ``dpe`` would grant it whatever that
+bank decides. The model asserts that it never happens. The earlier rules stay in the model
 as ``FILL_FIRST`` (the base), ``EVERY_GRANT`` (the first arbitration of the stepping, in
 which the host read went ahead whenever ``host_turn`` was set and it asked) and
 ``CONTESTED``.
