@@ -731,6 +731,27 @@ foreach bit {0 1} {
   huf_connect $gate A [lindex $nets 0] B $id_read X $flipped
 }
 
+# Tie cells of spares that are all taken
+# A tie output left alone on its net has no route guide, which the detailed router refuses
+# (DRT-0222), so the cell and its net go.
+set unused_ties {}
+foreach net [$block getNets] {
+  if { [regexp {^spare_\w+_(low|high)$} [$net getName]] } {
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    if { [llength $loads] == 0 } {
+      lappend unused_ties $net
+    }
+  }
+}
+foreach net $unused_ties {
+  set driver [huf_driver $net]
+  if { $driver ne "" } {
+    odb::dbInst_destroy [$driver getInst]
+    incr ::huf_removed
+  }
+  odb::dbNet_destroy $net
+}
+
 # Cells are placed from the loads back, so that each one sees where its loads went.
 set unplaced [lmap inst [$block getInsts] { expr {[string match huf_* [$inst getName]] ? $inst : [continue]} }]
 while { [llength $unplaced] > 0 } {
