@@ -8,40 +8,24 @@ interface at one word a cycle. It is built flat in IHP SG13G2 at 120 MHz with Op
 and the project's own Tcl hooks. The second stepping, `dpe_huf`, adds hit-under-fill (a sector
 that has landed hits while the rest of its line fills) as a functional ECO on the routed base.
 
-<img src="runs/route-16.png" alt="Routed layout of dpe, run route-16, with the cells of its last three ECO passes marked" width="480">
+<img src="runs/route-17.png" alt="Routed layout of dpe, run route-17, with the cells of its ECO marked" width="480">
 
 ## Release 1.0
 
-Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off**: sign-off's
-configuration `signoff/dpe.toml` ended in SIGNOFF PASS with all 29 checks passing on run
-route-16, `signoff run --release` on the same layout gave SIGNOFF PASS with 30 checks (its
-figures matching `runs/signoff.csv`), and the project's own checks passed. The second stepping
-`dpe_huf` is not signed off. Neither level comes from one unbroken `make signoff` of a clean
-checkout, as the runs table (`runs/index.rst`) and the records say:
+Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off** from one
+`make signoff` of a clean checkout: run route-17 rebuilt it from an empty `build/` through the
+flow and the four-pass `make eco`, and sign-off's configuration `signoff/dpe.toml` ended in
+SIGNOFF PASS with all 29 checks passing, the project's own checks passing after it.
+`runs/signoff.csv` holds that run's figures (`--record`). The second stepping `dpe_huf` is
+described below with its own run.
 
-- `dpe` is run route-16. Its flow ran from a clean checkout (82a8a25) to detailed routing in run
-  route-13, whose routed database matched route-12's; its ECO on the routed database then ran in
-  five passes by hand on copies of that build folder: route-13's two (75e1a4e), route-14's
-  third (39cc487), route-15's fourth (a671330) and route-16's last (f4a81c5 with a setup margin
-  of 0.05 ns). `make eco` now runs four passes with the latest scripts (4149467), and has not
-  been run from a clean rebuild. Sign-off at 771b4b8 (`runs/signoff.csv` holds its figures):
-  setup +0.099 ns at slow, hold +0.026 ns at fast, no pin over a slew or capacitance limit, no
-  antenna net, DRC (the kit's main rules) and LVS clean, IR drop 0.18%. The project's clock
-  check reads 2.911 ns of insertion delay and 0.646 ns of skew at slow, within 3.0 and 0.7 ns.
-- `dpe_huf`, the hit-under-fill stepping, is run huf-5: the gate patch of `flow/huf_edit.tcl`
-  placed by its pins, on route-15's final database (one ECO pass before the released route-16:
-  they differ in six repeaters, four diodes and 37 routed nets, none in the patch), with the
-  repair pass of `make huf` at f4a81c5. `make signoff-huf` at 2a2f885 ended in SIGNOFF FAIL
-  with 27 checks passing: frozen (398 cells added, moved or resized against 400; clock tree and
-  pins unchanged, and placement too outside the patch's units and 29 repair cells listed by
-  name), equiv, rtl, drc
-  (main rules), lvs, antenna, ir, bench, coverage and mutants among them. Setup misses by
-  3.574 ns at slow on 78 endpoints, since the patch's grant path crosses the die twice in one
-  cycle; 20 pins are over the slew limit and 5 over capacitance at slow; and one gate-level run
-  of 24 fails with one power-up draw. The project's checks pass on it (clock skew 0.675 ns,
-  insertion delay 2.939 ns at slow). `runs/signoff.csv` holds its figures from a second whole
-  run with `--record`, which gave the same verdict.
-
+- `dpe` is run route-17 (`runs/route-17.rst`), `make signoff SIGNOFF_ARGS=--record` on a clean
+  clone whose `dpe` targets read the same files at bfbcd30 and c986ecd: setup +0.125 ns at
+  slow, hold +0.037 ns at fast, no pin over a slew or capacitance limit, no antenna net, DRC
+  (the kit's main rules) and LVS clean, IR drop 0.18%, power 45.0 mW on the workload run. The
+  project's clock check reads 2.800 ns of insertion delay and 0.644 ns of skew at slow, within
+  3.0 and 0.7 ns. Route-16, the earlier release candidate, was signed off too, but its ECO
+  had run in five passes by hand with the scripts of four commits.
 The hand-off views of both were written from these layouts and their sign-off extractions
 (`make views-base` in route-16's folder, `make views-huf` in huf-5's): 303 clock-to-output arcs
 at each corner, every one ordered slow > typical > fast in both.
