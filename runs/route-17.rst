@@ -141,3 +141,29 @@ checks::
    clock_tree: func slow: 5529 sinks of clk (0 stopped), insertion delay 2.800 ns at
      u_fill0/landed_entry[1]$_DFFE_PP_/CLK, skew 0.644 ns
    clock_tree: func typ: ... insertion delay 1.816 ns ..., skew 0.423 ns
+   clock_tree: func fast: ... insertion delay 1.294 ns ..., skew 0.321 ns
+   clock_tree: PASS: func shift at slow, typ, fast within every limit
+   layout_rules: PASS: routed utilization, TopMetal2 and wide top-metal spacing within every rule
+     (utilization 56.6%)
+   check_floorplan: all checks passed
+   check-cases: PASS: every check fails on its case for the expected reason
+
+Sign-off's ``clocks`` check reads a port skew of 0.284 ns at slow (at most 0.5 ns) and a clock
+slew of 146.3 ps at typical on ``u_host_read/cur_valid``'s clock pin, within its 150 ps but with
+less margin than route-16's 122.1 ps.
+
+The hand-off views of ``dpe`` were then written from this layout and that extraction
+(``make views-base`` in the run's folder)::
+
+   slow: 303 arcs, clock to output 1.142 to 5.940 ns; clock tree clk 1.846 to 2.449 ns
+   typ: 303 arcs, clock to output 0.724 to 3.752 ns; clock tree clk 1.218 to 1.616 ns
+   fast: 303 arcs, clock to output 0.489 to 2.513 ns; clock tree clk 0.867 to 1.171 ns
+   PASS: all 303 clock-to-output arcs are ordered slow > typ > fast
+
+What failed or went unchecked
+-----------------------------
+
+Nothing failed. The kit's extra DRC rules and its density rules were not run, as for every
+layout of ``dpe`` (README, Release 1.0). The stricter antenna deck was not run on this GDS, only
+on route-16's. The stepping's half of the same ``make signoff`` was still running when this
+record was written (run huf-6 in another folder is the stepping's record).
