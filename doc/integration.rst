@@ -12,7 +12,7 @@ registers are given in *Dunstable-DPE interface*, and the block's structure in
 *Dunstable-DPE specification*. These notes give what the chip has to provide
 and match.
 
-Figures are from run route-16 of the base revision, which sign-off passed,
+Figures are from run route-17 of the base revision, which sign-off passed,
 unless a row says otherwise. Layout figures of ``dpe_huf`` are given in its own
 section below.
 
@@ -136,42 +136,43 @@ mean is the figure to balance to.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.354
-     - 1.539
-     - 1.073
+     - 2.285
+     - 1.488
+     - 1.035
    * - ``clk`` insertion delay (clock check)
-     - 2.911
-     - 1.945
-     - 1.407
+     - 2.800
+     - 1.816
+     - 1.294
    * - ``clk`` skew (clock check)
-     - 0.646
-     - 0.483
-     - 0.395
+     - 0.644
+     - 0.423
+     - 0.321
    * - ``clk`` clock tree arcs of the Liberty views, min to max
-     - 1.938 to 2.543
-     - 1.286 to 1.742
-     - 0.907 to 1.279
+     - 1.846 to 2.449
+     - 1.218 to 1.616
+     - 0.867 to 1.171
    * - ``fw_clk`` mean arrival at the registers (sign-off)
-     - 0.783
-     - 0.499
+     - 0.781
+     - 0.498
      - 0.337
    * - ``fw_clk`` clock tree arcs of the Liberty views, min to max
-     - 0.683 to 0.721
-     - 0.438 to 0.466
-     - 0.298 to 0.319
+     - 0.682 to 0.722
+     - 0.439 to 0.467
+     - 0.299 to 0.320
 
 The mean arrivals are sign-off's figures on its own extraction. The insertion
 delay and skew come from the project's clock check (``scripts/clock_tree.tcl``)
 on the final database with the same extraction, and are the same in both
 modes. The specification limits the ``clk`` insertion delay to 3.0 ns and the
 skew to 0.7 ns, and both are within their limits at every corner and in both
-modes on route-16. The latest sink at slow is ``u_regs/x_rdata[25]`` at
-2.911 ns, 89 ps inside the limit, and the earliest ``u_directory/age[42]``;
-the ECO delayed six early leaves by one buffer each to bring the skew from
-0.704 ns (route-13) to 0.646 ns. The ``min_clock_tree_path`` and
+modes on route-17. The latest sink at slow is ``u_fill0/landed_entry[1]`` at
+2.800 ns, 200 ps inside the limit, and the earliest
+``u_host_read/line_index[14]``. The ECO delayed five early leaves by one buffer
+each, and its extraction put the skew at 0.714 ns before that pass and
+0.633 ns after the last one. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs are what the
 chip's timing reads from the Liberty views. Their maximum at slow (2.543 ns)
-lies below the clock check's latest arrival (2.911 ns); the difference was not
+lies below the clock check's latest arrival (2.800 ns); the difference was not
 traced, so the chip should balance to the clock check's figures and take the
 arcs for timing only. ``fw_clk`` has no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
@@ -201,8 +202,8 @@ them.
    * - ``dpe_fast.lib``
      - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
 
-On route-16 the models hold 303 clock-to-output arcs each, from 1.141 to
-6.154 ns at slow, 0.724 to 4.033 ns at typical and 0.488 to 2.805 ns at fast,
+On route-17 the models hold 303 clock-to-output arcs each, from 1.142 to
+5.940 ns at slow, 0.724 to 3.752 ns at typical and 0.489 to 2.513 ns at fast,
 and every arc reads slow > typical > fast. The arcs count from the clock pin
 and include the tree, so they are compared with the chip's own tree at the
 neighbours, not with the port budgets alone.
@@ -302,8 +303,8 @@ block at fewer points than the IR-drop figure assumes.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their
 drops add. This level takes 3% of the supply per rail, measured from the feed
-points to any cell or macro pin in the block, and sign-off measured 0.177%
-(2.12 mV, on ``VSS``) on the workload run of route-16, with 0.14% on
+points to any cell or macro pin in the block, and sign-off measured 0.182%
+(2.18 mV, on ``VSS``) on the workload run of route-17, with 0.14% on
 ``VDD``. The chip's own drop from its pads to the feed points comes on top of
 that and has to fit in the chip's share.
 
@@ -311,7 +312,7 @@ Where the chip's TopMetal2 straps are wider than 5 um and run side by side for
 more than 50 um, the kit's TM2.bR rule asks for 5 um between them. That
 spacing is the chip's to keep, since the block has no TopMetal2. The
 project's layout check (``scripts/layout_rules.tcl``) found no shape on
-TopMetal2 or TopVia2 in the final database of route-16, and it holds the
+TopMetal2 or TopVia2 in the final database of route-17, and it holds the
 block's own TopMetal1 to the same rule: of its 152 supply shapes on TopMetal1,
 none is wider than 5 um, so no side-by-side run needs the wider spacing.
 
@@ -332,14 +333,14 @@ The chip's router sees these areas and must keep the ratio of its own wire on
 each pin within the kit's rules.
 
 The LEF does not carry the block's own wire between pin and gate, which counts
-towards the same ratio. Sign-off's antenna check on route-16 finds no net over
+towards the same ratio. Sign-off's antenna check on route-17 finds no net over
 the rule. ``host_rd_ready``, the one port net over it in route-10, has a
 diode beside its input buffer. The chip's antenna check must still run on the
 merged GDS, block included. A stricter copy of the kit's antenna deck, which
 also counts a driver that only a higher metal joins (``make antenna-strict``),
 marked four gate areas inside the block on route-12 and left 38 markers (6 on
 Metal3, 8 on each of Metal4 to TopMetal2) on route-16, none within 5 um of an
-SRAM.
+SRAM. It was not run on route-17's GDS.
 
 Metal fill and density
 ----------------------

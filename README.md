@@ -42,19 +42,19 @@ in bold.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.099 ns; +1.743 ns at typical, +2.489 ns at fast | **-3.574 ns: missed** (78 of 12,289 endpoints); +1.006 ns at typical, +2.487 ns at fast |
-| Hold, every corner and mode | WNS >= 0 | +0.026 ns at fast, +0.143 ns at typical, +0.254 ns at slow | +0.004 ns at fast |
-| Firmware clock | 60 MHz | +8.131 ns of setup at slow, +0.131 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.125 ns; +1.611 ns at typical, +2.378 ns at fast | **-3.574 ns: missed** (78 of 12,289 endpoints); +1.006 ns at typical, +2.487 ns at fast |
+| Hold, every corner and mode | WNS >= 0 | +0.037 ns at fast, +0.094 ns at typical, +0.146 ns at slow | +0.004 ns at fast |
+| Firmware clock | 60 MHz | +8.182 ns of setup at slow, +0.130 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the stepping's design (sign-off) |
 | ECO cells added, moved or resized | at most 400 | n/a | 398: 281 added, 52 moved, 65 resized (sign-off frozen check, huf-5); antenna diodes besides |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.7% routed |
-| Core-clock insertion delay | at most 3.0 ns | 2.911, 1.945 and 1.407 ns at slow, typical and fast | 2.939, 1.988 and 1.443 ns at slow, typical and fast |
-| Clock skew | within 0.7 ns | 0.646 ns at slow; 0.483 and 0.395 ns at typical and fast; sign-off's port skew 0.326 ns | 0.675 ns at slow; 0.531 and 0.438 ns at typical and fast; sign-off's port skew 0.351 ns |
-| Clock slew | Liberty limits; sign-off's 150 ps | 122.1 ps at typical, none over | 128.1 ps at typical, none over (sign-off `clocks`) |
+| Core-clock insertion delay | at most 3.0 ns | 2.800, 1.816 and 1.294 ns at slow, typical and fast | 2.939, 1.988 and 1.443 ns at slow, typical and fast |
+| Clock skew | within 0.7 ns | 0.644 ns at slow; 0.423 and 0.321 ns at typical and fast; sign-off's port skew 0.284 ns | 0.675 ns at slow; 0.531 and 0.438 ns at typical and fast; sign-off's port skew 0.351 ns |
+| Clock slew | Liberty limits; sign-off's 150 ps | 146.3 ps at typical, none over | 128.1 ps at typical, none over (sign-off `clocks`) |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
-| Static IR drop | within 3% per rail | 0.18% (0.177%, route-16) | 0.19% (0.185%) |
+| Static IR drop | within 3% per rail | 0.18% (0.182%) | 0.19% (0.185%) |
 | Detailed route | no violations | none | none |
 | Slew, capacitance | Liberty limits | none over | **20 pins over slew and 5 over capacitance at slow: missed** |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules |
@@ -66,7 +66,7 @@ in bold.
 | Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`); **one gate-level run of 24 fails** with one power-up draw (sign-off `gatesim`) |
 | Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn flags included |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
-| Power on the workload run | reported | 45.2 mW at typical | 46.2 mW at typical |
+| Power on the workload run | reported | 45.0 mW at typical | 46.2 mW at typical |
 
 ## Layout of the repository
 
