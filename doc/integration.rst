@@ -323,12 +323,12 @@ The block's LEF gives every input pin the gate area behind it
 (``ANTENNAGATEAREA``) and every output the diffusion area of its driver
 (``ANTENNADIFFAREA``), summed over the cells on the port's net from the kit's
 cell LEF, since OpenROAD's abstract has none. Most inputs reach one buffer or
-delay cell, with 0.109 to 0.213 um2 of gate. ``scan_en`` has 0.31 um2,
-``host_wr_valid`` 0.73 um2 and ``test_mode`` 1.92 um2, and ``clk`` and
+delay cell, with 0.109 to 0.213 um2 of gate, ``scan_en`` among them.
+``host_wr_valid`` has 0.73 um2 and ``test_mode`` 1.92 um2, and ``clk`` and
 ``fw_clk`` reach two ``sg13g2_buf_16`` (2.90 um2). The unread inputs
-(``reg_addr[1:0]``, ``reg_wdata[31:4]``) reach no gate. ``scan_in[6:0]`` and
+(``reg_addr[1:0]``, ``reg_wdata[31:4]``) reach no gate. ``scan_in[7:0]`` and
 ``host_rd_ready`` each have an antenna diode on their net (2.02 um2 of
-diffusion) and ``scan_in[7]`` two. Outputs have 0.30 to 2.83 um2 of diffusion.
+diffusion). Outputs have 0.30 to 2.83 um2 of diffusion.
 The chip's router sees these areas and must keep the ratio of its own wire on
 each pin within the kit's rules.
 
