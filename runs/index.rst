@@ -291,6 +291,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 398 ECO cells
      - 0.881
      - huf-5.rst
+   * - route-17
+     - aa4ac26
+     - clean checkout through make signoff: flow, four-pass ECO (make eco), fill, GDS; whole sign-off: SIGNOFF PASS; project checks pass
+     - +0.125 (sign-off, extracted)
+     - 0
+     - +0.037 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean
+     - 0.874
+     - route-17.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
@@ -362,3 +372,8 @@ ci-10 is the same sequence on a clean clone of commit 035908b, the release's scr
 stepping's frozen except list and both levels' rows in ``runs/signoff.csv``, run as CI runs it
 beside the stricter antenna deck on route-16's GDS. It passed all eight steps in 15 minutes
 (904 s).
+
+ci-11 is the same sequence on a clean clone of commit c986ecd, with the stepping's arbitration
+from two flops and its three repair passes, run as CI runs it (``env -i``, an empty ``HOME``) at
+low priority beside route-17's sign-off, the stepping's layout of huf-6 and route-17's own
+stepping half. It passed all eight steps in 39 minutes (2,316 s).

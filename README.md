@@ -102,8 +102,9 @@ lock,design,bench,coverage,mutants` on `signoff/dpe.toml` and on `signoff/dpe_hu
 through global placement followed by `signoff run --early` on the placed database, the floorplan
 check and its failing case, the four-state reset check, the scan flush and the layout rules, and
 `signoff run --early` on the stepping's synthesized netlist. Run ci-10 passed all eight steps in 15
-minutes on a nearly idle machine, within the 20 that CI aims at (ci-9, beside two layout runs,
-took 23).
+minutes on a nearly idle machine, within the 20 that CI aims at. Run ci-11, on this release's
+patches and scripts (c986ecd), passed all eight in 39 minutes at low priority beside two layout
+runs and a sign-off that held the machine.
 
 ## Make targets
 
@@ -112,7 +113,7 @@ took 23).
 | `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass |
 | `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves delayed by a buffer (last two passes), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left; then fill and GDS |
 | `make huf-src huf-synth` | the stepping's patched sources in `build/huf/src`, and their synthesis (incremental: unchanged modules keep the base's netlist) |
-| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing, then a repair pass on its own extraction (repeaters on its long nets, setup repaired on the worst endpoint only, hold), fill and GDS |
+| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing, then three repair passes, each on the extraction of the one before (repeaters on nets over the limits, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), fill and GDS |
 | `make signoff` | both levels from whatever is missing: `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`) while `make huf` runs beside them, then `signoff run signoff/dpe_huf.toml` and the checks on its layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views of both steppings into `build/dpe/views` and `build/dpe/views_huf`: GDS, LEF, Liberty at slow, typical and fast (a session each), netlists with and without supplies, SPEF at the three corners, SDC of each mode, and the pin list |
 | `make checks` | scan flush, four-state reset, clock insertion delay, skew and slew on sign-off's extraction, utilization and top-metal rules on the final database |
