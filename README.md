@@ -123,21 +123,20 @@ runs and a sign-off that held the machine.
 
 ## Open items
 
-`dpe` is signed off (route-16). What its release leaves open:
+`dpe` is signed off (route-17, from one `make signoff` of a clean checkout). What its release
+leaves open:
 
-- Its layout is not one unbroken `make signoff` from a clean checkout: the ECO ran as five
-  passes by hand with the scripts of four commits (see Release 1.0), and `make eco` with the
-  current four passes has not been run from a clean rebuild.
-- The clock insertion delay keeps 89 ps of its 3.0 ns limit at slow (2.911 ns), against 155 ps
-  on route-10: the feed nets of the six leaves that the ECO delayed were routed again.
+- The clock slew at typical is 146.3 ps on route-17 against sign-off's 150 ps, where route-16
+  had 122.1 ps; the insertion delay keeps 200 ps of its 3.0 ns limit at slow (2.800 ns).
 - `drc` runs the kit's main rules only and the density rules are not checked (see Release 1.0).
   The stricter antenna deck (`make antenna-strict`), which also counts a driver that only a
-  higher metal joins, leaves 38 markers on route-16's GDS (6 on Metal3, 8 on each of Metal4 to
-  TopMetal2), none beside an SRAM; sign-off's antenna check on the kit's deck finds no net.
+  higher metal joins, left 38 markers on route-16's GDS (6 on Metal3, 8 on each of Metal4 to
+  TopMetal2), none beside an SRAM, and was not run on route-17's; sign-off's antenna check on
+  the kit's deck finds no net on either.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
-  ports (one of 30 on `dpe` in route-16's sign-off run, two of 30 on `dpe_huf`).
+  ports (one of 30 and four of 20 control mutants on `dpe` in route-17's sign-off run).
 
 `dpe_huf` (rows `dpe_huf:slack`, `dpe_huf:electrical` and `dpe_huf:gatesim` in
 `signoff/pending`, run huf-5):
