@@ -16,8 +16,9 @@ Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off** fro
 `make signoff` of a clean checkout: run route-17 rebuilt it from an empty `build/` through the
 flow and the four-pass `make eco`, and sign-off's configuration `signoff/dpe.toml` ended in
 SIGNOFF PASS with all 29 checks passing, the project's own checks passing after it.
-`runs/signoff.csv` holds that run's figures (`--record`). The second stepping `dpe_huf` is
-described below with its own run.
+`runs/signoff.csv` holds that run's figures (`--record`). **The second stepping `dpe_huf` is
+signed off on its own run**, huf-6, built by the ECO script on route-16's final database; it
+has not yet come from the same unbroken `make signoff` as `dpe`.
 
 - `dpe` is run route-17 (`runs/route-17.rst`), `make signoff SIGNOFF_ARGS=--record` on a clean
   clone whose `dpe` targets read the same files at bfbcd30 and c986ecd: setup +0.125 ns at
@@ -26,8 +27,18 @@ described below with its own run.
   project's clock check reads 2.800 ns of insertion delay and 0.644 ns of skew at slow, within
   3.0 and 0.7 ns. Route-16, the earlier release candidate, was signed off too, but its ECO
   had run in five passes by hand with the scripts of four commits.
-The hand-off views of both were written from these layouts and their sign-off extractions
-(`make views-base` in route-16's folder, `make views-huf` in huf-5's): 303 clock-to-output arcs
+- `dpe_huf` is run huf-6 (`runs/huf-6.rst`): `make huf` at c986ecd on route-16's final
+  database, the base layout released when it started, with the stepping's arbitration held by
+  two flops per bank (the host read goes ahead after one refusal), then `make signoff-huf
+  SIGNOFF_ARGS=--record` at 147d094: SIGNOFF PASS with 30 checks, frozen among them (323 cells
+  added, moved or resized against 400; pins, clock tree and placement outside the patch
+  unchanged), equiv, gatesim (24 runs on both netlists) and mutants; setup +0.053 ns at slow,
+  hold +0.028 ns at fast, no pin over a limit. The project's checks pass on it (clock
+  insertion delay 2.938 ns and skew 0.657 ns at slow). The stepping's half of route-17's
+  `make signoff`, which rebuilds it on route-17's database, had not finished when this
+  release was cut, so `dpe_huf` on the released `dpe` layout is not yet judged.
+The hand-off views were written from these layouts and their sign-off extractions
+(`make views-base` in route-17's folder, `make views-huf` in huf-6's): 303 clock-to-output arcs
 at each corner, every one ordered slow > typical > fast in both.
 
 `drc` runs the kit's main rules only (`decks.extra_rules = false`), since two of the extra
@@ -36,35 +47,35 @@ rules were not checked, and the block holds no metal fill.
 
 ## Targets
 
-Figures of `dpe` are from run route-16 and those of `dpe_huf` from run huf-5 (sign-off's own
-extraction, and the project's checks on the final database with that extraction). Misses are
-in bold.
+Figures of `dpe` are from run route-17 and those of `dpe_huf` from run huf-6 (sign-off's own
+extraction, and the project's checks on the final database with that extraction). No target
+is missed.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
-| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.125 ns; +1.611 ns at typical, +2.378 ns at fast | **-3.574 ns: missed** (78 of 12,289 endpoints); +1.006 ns at typical, +2.487 ns at fast |
-| Hold, every corner and mode | WNS >= 0 | +0.037 ns at fast, +0.094 ns at typical, +0.146 ns at slow | +0.004 ns at fast |
+| Core clock, slow corner (func) | 120 MHz, WNS >= 0 | +0.125 ns; +1.611 ns at typical, +2.378 ns at fast | +0.053 ns; +1.756 ns at typical, +2.486 ns at fast |
+| Hold, every corner and mode | WNS >= 0 | +0.037 ns at fast, +0.094 ns at typical, +0.146 ns at slow | +0.028 ns at fast, +0.079 ns at typical, +0.174 ns at slow |
 | Firmware clock | 60 MHz | +8.182 ns of setup at slow, +0.130 ns of hold at fast | +8.132 ns of setup at slow, +0.131 ns of hold at fast |
 | Hit latency, host_cmd to first host_rd | at most 7 cycles | 7 (bench workload run) | 7 (patched bench) |
 | Hit sector streaming | at most 128 cycles | 128 (bench workload run) | 128, also beside a fill into the same bank (patched bench) |
-| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 31,521 logic cells in the stepping's design (sign-off) |
-| ECO cells added, moved or resized | at most 400 | n/a | 398: 281 added, 52 moved, 65 resized (sign-off frozen check, huf-5); antenna diodes besides |
+| Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 32,057 logic cells in the stepping's design (sign-off) |
+| ECO cells added, moved or resized | at most 400 | n/a | 323: 290 added, 13 moved, 20 resized (sign-off frozen check, huf-6); antenna diodes besides |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.7% routed |
-| Core-clock insertion delay | at most 3.0 ns | 2.800, 1.816 and 1.294 ns at slow, typical and fast | 2.939, 1.988 and 1.443 ns at slow, typical and fast |
-| Clock skew | within 0.7 ns | 0.644 ns at slow; 0.423 and 0.321 ns at typical and fast; sign-off's port skew 0.284 ns | 0.675 ns at slow; 0.531 and 0.438 ns at typical and fast; sign-off's port skew 0.351 ns |
-| Clock slew | Liberty limits; sign-off's 150 ps | 146.3 ps at typical, none over | 128.1 ps at typical, none over (sign-off `clocks`) |
+| Core-clock insertion delay | at most 3.0 ns | 2.800, 1.816 and 1.294 ns at slow, typical and fast | 2.938, 1.987 and 1.442 ns at slow, typical and fast |
+| Clock skew | within 0.7 ns | 0.644 ns at slow; 0.423 and 0.321 ns at typical and fast; sign-off's port skew 0.284 ns | 0.657 ns at slow; 0.520 and 0.430 ns at typical and fast; sign-off's port skew 0.340 ns |
+| Clock slew | Liberty limits; sign-off's 150 ps | 146.3 ps at typical, none over | 139.1 ps at typical, none over (sign-off `clocks`) |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
-| Static IR drop | within 3% per rail | 0.18% (0.182%) | 0.19% (0.185%) |
+| Static IR drop | within 3% per rail | 0.18% (0.182%) | 0.19% (0.186%) |
 | Detailed route | no violations | none | none |
-| Slew, capacitance | Liberty limits | none over | **20 pins over slew and 5 over capacitance at slow: missed** |
+| Slew, capacitance | Liberty limits | none over | none over |
 | DRC | clean | clean on the kit's main rules; extra and density rules not run | clean on the kit's main rules |
 | LVS | clean | clean | clean |
 | Antennas | clean | clean (0 nets) | clean (0 nets) |
 | Extraction complete | every net | every net | every net |
 | RTL coverage (lines, branches) | 90% | 99.8%, 98.4% | 99.8%, 98.5% |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 28 of 30, 17 of 20 |
-| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`); **one gate-level run of 24 fails** with one power-up draw (sign-off `gatesim`) |
-| Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn flags included |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`); all 24 gate-level runs pass (sign-off `gatesim`) |
+| Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn and refusal flags included |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
 | Power on the workload run | reported | 45.0 mW at typical | 46.2 mW at typical |
 
@@ -138,18 +149,17 @@ leaves open:
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
   ports (one of 30 and four of 20 control mutants on `dpe` in route-17's sign-off run).
 
-`dpe_huf` (rows `dpe_huf:slack`, `dpe_huf:electrical` and `dpe_huf:gatesim` in
-`signoff/pending`, run huf-5):
+`dpe_huf` is signed off on run huf-6. What its release leaves open:
 
-- Setup misses by 3.574 ns at slow on 78 endpoints. The patch's grant path crosses the die twice
-  in one cycle (directory result, host read engine, every bank arbiter, the read-ahead OR, the
-  fill and host read grants). Three attempts: without a repair pass -23.5 ns (huf-2); the patch
-  placed by its pins with a repair of every endpoint, -1.49 ns on estimates and over the ECO
-  limit (huf-4, stopped); the same with the repair on the worst endpoint, -3.574 ns routed and
-  398 cells (huf-5). Closing it needs a register on the grant path, which changes when a host
-  read takes its turn and so the stepping's specification.
-- 20 pins over the slew limit and 5 over capacitance at slow, on the repair pass's repeaters of
-  the patch's long nets; a further repair pass would pass the ECO limit (398 of 400 used).
-- One gate-level run (`test=ports` with the power-up draw of seed 3) fails on the stepping's
-  synthesized and final netlists, where the base passes; not traced.
-- The stepping stands on route-15, one ECO pass before the released `dpe` (route-16).
+- It stands on route-16's final database, not on route-17's, which is the `dpe` layout handed
+  off. Route-17's own `make signoff` builds the stepping on its database next; that half had not
+  finished when this release was cut, so the stepping has not yet come from one unbroken
+  `make signoff` of a clean checkout. Its frozen check holds it to route-16: against the
+  released route-17 the floorplan, pins and power grid are the same, but the clock tree and
+  the placement outside the patch are route-16's, so each stepping's views must be taken
+  whole (integration notes).
+- The clock insertion delay keeps 62 ps of its 3.0 ns limit at slow (2.938 ns).
+- The stricter antenna deck was not run on huf-6's GDS.
+- The protocol model of one bank and the RTL's grant check assert that the host read asks
+  again for the same bank after a refusal, which the grant copy relies on; the bench cannot
+  see the difference at the ports (verification plan).
