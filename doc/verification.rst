@@ -536,33 +536,24 @@ reset, since the first contested cycle after a reset is not visible at the
 ports apart from a one-cycle difference in the first hit's latency, which the
 interface allows either way.
 
-Sign-off's mutant check has not been run on this patch. On the patch before
-``host_wait`` was added, it caught 28 of 30 mutants over all modules and 17 of
-20 in control logic. Four of the five survivors are the base's, with the
-reasons given under Not checked (the two SRAM wrappers' read enables, the host
-write engine's word ready, and ``write_here[9]`` in the directory's dirty
-update). The fifth was new. The grant copy of ``dpe`` has since lost the host
-write term in which it lay, and the same term now stands in each bank's
-``ahead``, so a mutant of it there would meet the same reason.
+Sign-off's mutant check on the patched RTL and bench of run huf-6 (``make
+signoff-huf`` at 147d094) caught 29 of 30 mutants over all modules and 16 of
+20 in control logic. The five survivors are the base's, with the reasons given
+under Not checked: the two SRAM wrappers' read enables, the host write
+engine's word ready, ``write_here[9]`` in the directory's dirty update and the
+spare flag of the ``fill1`` edge buffer. On run huf-5 a sixth had survived,
+the host write term of the grant copy's read-ahead held at 1. That term is
+gone with the refusal flop, and the same host write term in each bank's
+``ahead`` was not drawn in this run. A mutant of it would survive for the same
+reason: a host write and a host read never ask for a bank in the same cycle,
+because one task executes at a time, so the term only keeps the host write's
+grant as in the base.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Mutant
-     - Why no port shows it
-   * - The host write term of ``read_ahead`` in the earlier grant copy of
-       ``dpe`` held at 1, so a host read goes ahead on its turn even when a
-       host write asks for the same bank
-     - A host write and a host read never ask for a bank in the same cycle,
-       because one task executes at a time. A write task completes at the
-       bank grant of its last word, before ``host_cmd_ready`` rises again,
-       and the read engine asks for its first bank read only after the next
-       command and its lookup, 3 edges after the command. The read engine's
-       last bank read comes before its task's last beat, and a write task's
-       first bank write comes after its command, its lookup and the first
-       two host beats. The term only keeps the host write's grant as in the
-       base.
+The same run's bench check passed all twelve runs of the stepping's bench
+(16 items), with ``hit_latency_cycles`` 7 and ``sector_cycles`` 128, and its
+gate-level check passed all 24 runs on the synthesized and the final netlist,
+``ports`` with power-up seed 3 among them. Coverage was 99.8% of lines and
+98.5% of branches.
 
 Not checked
 -----------
