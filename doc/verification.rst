@@ -543,11 +543,11 @@ under Not checked: the two SRAM wrappers' read enables, the host write
 engine's word ready, ``write_here[9]`` in the directory's dirty update and the
 spare flag of the ``fill1`` edge buffer. On run huf-5 a sixth had survived,
 the host write term of the grant copy's read-ahead held at 1. That term is
-gone with the refusal flop, and the same host write term in each bank's
-``ahead`` was not drawn in this run. A mutant of it would survive for the same
-reason: a host write and a host read never ask for a bank in the same cycle,
-because one task executes at a time, so the term only keeps the host write's
-grant as in the base.
+gone with the refusal flop. No mutant of the host write term in each bank's
+``ahead`` survived this run, and one would have the same reason to survive: a
+host write and a host read never ask for a bank in the same cycle, because one
+task executes at a time, so the term only keeps the host write's grant as in
+the base.
 
 The same run's bench check passed all twelve runs of the stepping's bench
 (16 items), with ``hit_latency_cycles`` 7 and ``sector_cycles`` 128, and its
