@@ -377,43 +377,43 @@ configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
 chip can therefore swap the views of one stepping for the other without
 changing its floorplan, power grid or clock tree, but it must take every view
 of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ.
-The layout figures above are the base's. Those of ``dpe_huf`` (run huf-5,
-built on route-15, the base one ECO pass before route-16) differ where the
+The layout figures above are the base's. Those of ``dpe_huf`` (run huf-6,
+built on route-16, the base layout released before route-17) differ where the
 chip reads them:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``dpe`` (route-16)
-     - ``dpe_huf`` (huf-5)
+     - ``dpe`` (route-17)
+     - ``dpe_huf`` (huf-6)
    * - ``clk`` insertion delay, slow / typical / fast (ns)
-     - 2.911 / 1.945 / 1.407
-     - 2.939 / 1.988 / 1.443
+     - 2.800 / 1.816 / 1.294
+     - 2.938 / 1.987 / 1.442
    * - ``clk`` skew, slow / typical / fast (ns)
-     - 0.646 / 0.483 / 0.395
-     - 0.675 / 0.531 / 0.438
+     - 0.644 / 0.423 / 0.321
+     - 0.657 / 0.520 / 0.430
    * - ``clk`` mean arrival at the registers, slow (ns)
-     - 2.354
-     - 2.360
+     - 2.285
+     - 2.371
    * - ``clk`` clock tree arcs of the Liberty view at slow (ns)
-     - 1.938 to 2.543
-     - 1.938 to 2.571
+     - 1.846 to 2.449
+     - 1.946 to 2.568
    * - Clock-to-output arcs at slow (ns)
-     - 1.141 to 6.154
-     - 1.142 to 6.096
+     - 1.142 to 5.940
+     - 1.142 to 6.101
    * - IR drop, ``VSS`` / ``VDD``
-     - 0.177% / 0.138%
-     - 0.185% / 0.143%
+     - 0.182% / 0.137%
+     - 0.186% / 0.143%
    * - Power on the workload run, typical
-     - 45.22 mW
+     - 44.96 mW
      - 46.24 mW
 
-``dpe_huf`` is not signed off: its core clock misses setup by 3.574 ns at
-slow inside the block (the hit-under-fill grant path), so its boundary arcs
-are given for integration only. The chip's own clock tree targets stay those
-of the base, since the stepping's insertion delay and skew are within the same
-limits.
+Both steppings are signed off. The stepping's clock tree is route-16's, which
+the frozen check held it to, so its insertion delay and skew differ from
+route-17's by what the two base layouts differ, within the same limits. The
+chip's own clock tree targets the limits of the specification, which both
+meet.
 
 The ports, budgets, formats, register map and reset lengths are those of the
 base. Firmware and the neighbours see these differences, given in full in

@@ -156,3 +156,25 @@ The project's checks on the same layout with that run's extraction::
    clock_tree: func slow: 5529 sinks of clk (0 stopped), insertion delay 2.938 ns at
      g_bank[9].u_bank/rtag[0]$_DFF_PN0_/CLK, skew 0.657 ns
    clock_tree: func typ: ... insertion delay 1.987 ns ..., skew 0.520 ns
+   clock_tree: func fast: ... insertion delay 1.442 ns ..., skew 0.430 ns
+   clock_tree: PASS: func shift at slow, typ, fast within every limit
+   layout_rules: PASS: routed utilization, TopMetal2 and wide top-metal spacing within every rule
+
+``make views-huf`` then wrote the stepping's views from this layout and that extraction::
+
+   slow: 303 arcs, clock to output 1.142 to 6.101 ns; clock tree clk 1.946 to 2.568 ns
+   typ: 303 arcs, clock to output 0.724 to 3.992 ns; clock tree clk 1.290 to 1.781 ns
+   fast: 303 arcs, clock to output 0.488 to 2.776 ns; clock tree clk 0.908 to 1.312 ns
+   PASS: all 303 clock-to-output arcs are ordered slow > typ > fast
+
+What failed or went unchecked
+-----------------------------
+
+- Nothing failed on this layout. The first layout of the same rule failed ``equiv``, as
+  described at the top, and was not kept.
+- The stepping stands on route-16, not on route-17, which is the released ``dpe``: route-17's
+  ``make signoff`` builds the stepping on its own database after ``dpe``'s half, and that half
+  had not finished when this record was written.
+- The stricter antenna deck was not run on this GDS, and the kit's extra and density DRC rules
+  were not run, as for the base.
+- The patched synthesis was not timed on its own (see Timing of the change).

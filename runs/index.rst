@@ -291,6 +291,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 398 ECO cells
      - 0.881
      - huf-5.rst
+   * - huf-6
+     - aa4ac26 with eco/dpe_huf_rtl.patch (two flops per arbiter)
+     - the patch on route-16's final database (five rounds), three repair passes, fill, GDS; whole sign-off: SIGNOFF PASS
+     - +0.053 (sign-off, extracted)
+     - 0
+     - +0.028 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 323 ECO cells
+     - 0.881
+     - huf-6.rst
    * - route-17
      - aa4ac26
      - clean checkout through make signoff: flow, four-pass ECO (make eco), fill, GDS; whole sign-off: SIGNOFF PASS; project checks pass
