@@ -37,6 +37,7 @@ has not yet come from the same unbroken `make signoff` as `dpe`.
   insertion delay 2.938 ns and skew 0.657 ns at slow). The stepping's half of route-17's
   `make signoff`, which rebuilds it on route-17's database, had not finished when this
   release was cut, so `dpe_huf` on the released `dpe` layout is not yet judged.
+
 The hand-off views were written from these layouts and their sign-off extractions
 (`make views-base` in route-17's folder, `make views-huf` in huf-6's): 303 clock-to-output arcs
 at each corner, every one ordered slow > typical > fast in both.
