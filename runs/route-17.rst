@@ -160,6 +160,12 @@ The hand-off views of ``dpe`` were then written from this layout and that extrac
    fast: 303 arcs, clock to output 0.489 to 2.513 ns; clock tree clk 0.867 to 1.171 ns
    PASS: all 303 clock-to-output arcs are ordered slow > typ > fast
 
+``signoff run signoff/dpe.toml --release`` on the same layout, in the run's folder with its own
+``--out``, compared the figures with ``runs/signoff.csv`` as well::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 

@@ -16,7 +16,8 @@ Release 1.0 is this commit's tree. **The base stepping `dpe` is signed off** fro
 `make signoff` of a clean checkout: run route-17 rebuilt it from an empty `build/` through the
 flow and the four-pass `make eco`, and sign-off's configuration `signoff/dpe.toml` ended in
 SIGNOFF PASS with all 29 checks passing, the project's own checks passing after it.
-`runs/signoff.csv` holds that run's figures (`--record`). **The second stepping `dpe_huf` is
+`runs/signoff.csv` holds that run's figures (`--record`), and `signoff run --release` on the
+same layout gave SIGNOFF PASS with 30 checks, its figures matching that file. **The second stepping `dpe_huf` is
 signed off on its own run**, huf-6, built by the ECO script on route-16's final database; it
 has not yet come from the same unbroken `make signoff` as `dpe`.
 
