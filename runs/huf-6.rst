@@ -167,6 +167,12 @@ The project's checks on the same layout with that run's extraction::
    fast: 303 arcs, clock to output 0.488 to 2.776 ns; clock tree clk 0.908 to 1.312 ns
    PASS: all 303 clock-to-output arcs are ordered slow > typ > fast
 
+``signoff run signoff/dpe_huf.toml --release`` on the same layout, with its own ``--out``,
+compared the figures with ``runs/signoff.csv`` as well::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpe_huf: 31 passed; not applicable: rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 

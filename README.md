@@ -31,7 +31,8 @@ has not yet come from the same unbroken `make signoff` as `dpe`.
 - `dpe_huf` is run huf-6 (`runs/huf-6.rst`): `make huf` at c986ecd on route-16's final
   database, the base layout released when it started, with the stepping's arbitration held by
   two flops per bank (the host read goes ahead after one refusal), then `make signoff-huf
-  SIGNOFF_ARGS=--record` at 147d094: SIGNOFF PASS with 30 checks, frozen among them (323 cells
+  SIGNOFF_ARGS=--record` at 147d094: SIGNOFF PASS with 30 checks (and `--release` on the same
+  layout SIGNOFF PASS with 31, its figures matching `runs/signoff.csv`), frozen among them (323 cells
   added, moved or resized against 400; pins, clock tree and placement outside the patch
   unchanged), equiv, gatesim (24 runs on both netlists) and mutants; setup +0.053 ns at slow,
   hold +0.028 ns at fast, no pin over a limit. The project's checks pass on it (clock
