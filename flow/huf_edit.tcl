@@ -197,6 +197,35 @@ proc huf_spare { unit master } {
   error "hit-under-fill patch: no spare $master left in $unit"
 }
 
+# A spare flop takes the name that synthesis gives the patched register. It keeps its cell, its
+# place and its clock and scan wires, so the ECO's snapshot of the routed base (route_eco.tcl's
+# before) takes the new name too: otherwise every net on the flop counts as touched and is routed
+# again for the rename alone. On route-17's database the leaf that reaches
+# u_host_read/cur_valid's clock pin 1 mm from its buffer went from 146 to 181 ps of slew at
+# typical when its wires were routed again beside bank 3's refusal flop, over sign-off's 150 ps.
+# The flop's data and enable nets are touched anyway, by the new connections that follow.
+proc huf_rename { inst name } {
+  set old [$inst getName]
+  $inst rename [string map {[ \\[ ] \\]} $name]
+  set new [$inst getName]
+  if { ![info exists ::before] || ![dict exists $::before inst $old] } {
+    error "hit-under-fill patch: $old is not in the ECO's snapshot of the routed base"
+  }
+  dict set ::before inst $new [dict get $::before inst $old]
+  dict unset ::before inst $old
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net eq "NULL" || ![dict exists $::before net [$net getName]] } {
+      continue
+    }
+    set pins [lmap pin [dict get $::before net [$net getName]] {
+      expr { [string first "$old/" $pin] == 0 ? "$new/[string range $pin [string length "$old/"] end]" : $pin }
+    }]
+    dict set ::before net [$net getName] [lsort $pins]
+  }
+  incr ::huf_renamed
+}
+
 proc huf_cell { master name } {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   incr ::huf_added
@@ -337,10 +366,9 @@ for { set bank 0 } { [huf_find "g_bank\[$bank\].u_bank/issued_tag\[0\]\$_DFF_PN0
   set tag [huf_inst "$prefix/issued_tag\[0\]\$_DFF_PN0_"]
   set reset [[$tag findITerm RESET_B] getNet]
   set turn [huf_spare $unit sg13g2_sdfrbpq_1]
-  $turn rename [string map {[ \\[ ] \\]} "$prefix/host_turn\$_DFFE_PN0P_"]
+  huf_rename $turn "$prefix/host_turn\$_DFFE_PN0P_"
   set wait [huf_spare $unit sg13g2_sdfrbpq_1]
-  $wait rename [string map {[ \\[ ] \\]} "$prefix/host_wait\$_DFF_PN0_"]
-  incr ::huf_renamed 2
+  huf_rename $wait "$prefix/host_wait\$_DFF_PN0_"
   set host_turn [[$turn findITerm Q] getNet]
   set host_wait [[$wait findITerm Q] getNet]
 
@@ -776,6 +804,33 @@ while { [llength $unplaced] > 0 } {
 # Each column's read-ahead gate sits at the middle of its four arbiters' flag drivers.
 foreach gate $group_gates {
   huf_put $gate [huf_pin_points $gate input]
+}
+
+# The clock tree keeps the base's wires too. The ECO routes again every net whose wires cross a
+# new cell on Metal1 or Metal2 (dpe_add_covering, eco_common.tcl), so that the cell's pins can be
+# reached; for this pass a clock net is left out of that and keeps its wires, and the router
+# reaches the new pins around them. A clock net routed again for a new cell beside it no longer
+# follows the tree that the base balanced: on route-17's database the leaf of bank 3's refusal
+# flop, which also reaches u_host_read/cur_valid 1 mm from its buffer, went from 146 to 160 ps of
+# slew at typical on the ECO's extraction, against sign-off's 150 ps. A clock net whose pins
+# changed, or that the router finds in a violation, is still routed again.
+rename dpe_add_covering huf_add_covering_all
+proc dpe_add_covering { block before after touched_name label } {
+  upvar 1 $touched_name touched
+  set covering $touched
+  huf_add_covering_all $block $before $after covering $label
+  set kept 0
+  dict for {name -} $covering {
+    if { [dict exists $touched $name] } {
+      continue
+    }
+    if { [[$block findNet $name] getSigType] eq "CLOCK" } {
+      incr kept
+    } else {
+      dict set touched $name 1
+    }
+  }
+  utl::info FLW 973 "Hit-under-fill patch: $kept clock nets that cross new cells keep their wires."
 }
 
 utl::info FLW 970 "Hit-under-fill patch: $::huf_added cells added, $::huf_renamed spare flops renamed,\
