@@ -236,7 +236,22 @@ proc dpe_violation_nets { report } {
 # round follows: the count goes to 5_4_eco_ROUND_antennas.txt, which the ECO's make loop reads.
 proc dpe_detailed_route { round } {
   set report $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
-  detailed_route -droute_end_iter $::env(DPE_ECO_ROUTE_PASSES) -output_drc $report -verbose 1
+  # A pass whose repairs changed nothing leaves no net with guides, and the detailed router
+  # stops on that (DRT-0626: the stepping's third repair pass on route-17's database); the
+  # wires are then as the pass found them, and only the antenna check runs.
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [llength [$net getGuides]] > 0 } {
+      set guided 1
+      break
+    }
+  }
+  if { $guided } {
+    detailed_route -droute_end_iter $::env(DPE_ECO_ROUTE_PASSES) -output_drc $report -verbose 1
+  } else {
+    utl::info FLW 974 "ECO round $round: no net to route again, the detailed router is not run."
+    close [open $report w]
+  }
   lassign [dpe_violation_nets $report] count nets
   utl::info FLW 984 "ECO round $round: $count violations on [llength $nets] nets."
   set antennas 0
