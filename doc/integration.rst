@@ -339,8 +339,9 @@ diode beside its input buffer. The chip's antenna check must still run on the
 merged GDS, block included. A stricter copy of the kit's antenna deck, which
 also counts a driver that only a higher metal joins (``make antenna-strict``),
 marked four gate areas inside the block on route-12 and left 38 markers (6 on
-Metal3, 8 on each of Metal4 to TopMetal2) on route-16, none within 5 um of an
-SRAM. It was not run on route-17's GDS.
+Metal3, 8 on each of Metal4 to TopMetal2) on route-16 and 18 (2 on Metal3, 4
+on each of Metal4 to TopMetal2) on route-17, none within 5 um of an SRAM; on
+the stepping it left 30 on huf-6 and 18 on huf-7.
 
 Metal fill and density
 ----------------------
@@ -409,11 +410,15 @@ chip reads them:
      - 44.96 mW
      - 46.24 mW
 
-Both steppings are signed off. The stepping's clock tree is route-16's, which
-the frozen check held it to, so its insertion delay and skew differ from
-route-17's by what the two base layouts differ, within the same limits. The
-chip's own clock tree targets the limits of the specification, which both
-meet.
+Both steppings are signed off, the second on route-16 only. Built by the same
+ECO script on route-17's database (run huf-7), it fails sign-off on two pins:
+the clock slew at ``u_host_read/cur_valid`` (150.05 ps at typical, against
+150 ps) and the load of one buffer (300.3 fF at slow, against 300 fF), so its
+views are not handed off from that run. The stepping's clock tree is
+route-16's, which the frozen check held it to, so its insertion delay and skew
+differ from route-17's by what the two base layouts differ, within the same
+limits. The chip's own clock tree targets the limits of the specification,
+which both meet.
 
 The ports, budgets, formats, register map and reset lengths are those of the
 base. Firmware and the neighbours see these differences, given in full in

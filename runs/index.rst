@@ -311,6 +311,16 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean
      - 0.874
      - route-17.rst
+   * - huf-7
+     - aa4ac26 with eco/dpe_huf_rtl.patch (two flops per arbiter)
+     - the patch on route-17's final database with the base's clock wires kept (five rounds), three repair passes (the third changing nothing), fill, GDS; whole sign-off: SIGNOFF FAIL on one clock slew pin and one capacitance pin; project checks
+     - +0.083 (sign-off, extracted)
+     - 0
+     - +0.031 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 307 ECO cells
+     - 0.879
+     - huf-7.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
