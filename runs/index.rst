@@ -397,3 +397,8 @@ ci-11 is the same sequence on a clean clone of commit c986ecd, with the stepping
 from two flops and its three repair passes, run as CI runs it (``env -i``, an empty ``HOME``) at
 low priority beside route-17's sign-off, the stepping's layout of huf-6 and route-17's own
 stepping half. It passed all eight steps in 39 minutes (2,316 s).
+
+ci-12 is the same sequence on a clean clone of commit 6edaca8, with the stepping's ECO keeping
+the base's clock wires and the ECO's skip of a pass with nothing to route, run as CI runs it
+(``env -i``, an empty ``HOME``) on an otherwise idle machine. It passed all eight steps in
+14 minutes (861 s).

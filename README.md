@@ -127,9 +127,9 @@ lock,design,bench,coverage,mutants` on `signoff/dpe.toml` and on `signoff/dpe_hu
 through global placement followed by `signoff run --early` on the placed database, the floorplan
 check and its failing case, the four-state reset check, the scan flush and the layout rules, and
 `signoff run --early` on the stepping's synthesized netlist. Run ci-10 passed all eight steps in 15
-minutes on a nearly idle machine, within the 20 that CI aims at. Run ci-11, on this release's
-patches and scripts (c986ecd), passed all eight in 39 minutes at low priority beside two layout
-runs and a sign-off that held the machine.
+minutes on a nearly idle machine, within the 20 that CI aims at. Run ci-11 (c986ecd) passed all
+eight in 39 minutes at low priority beside two layout runs and a sign-off that held the machine,
+and run ci-12, on this tree's scripts (6edaca8), in 14 minutes on an otherwise idle machine.
 
 ## Make targets
 
