@@ -411,18 +411,59 @@ proc dpe_close_srams { block } {
 }
 
 # The nets with a pin over the slew or capacitance limit, from the timer's report, by name
-proc dpe_electrical_nets { block } {
-  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+proc dpe_electrical_nets { block {margin 0} } {
+  # With a margin (percent of the limit), every pin within it of its slew or capacitance limit
+  # counts. The timer's list of violators leaves out a capacitance less than 1 fF over its limit,
+  # since it takes a slack within 1e-15 as zero: fanout8758 kept 300.3 fF against 300 fF through
+  # the third repair pass of run huf-7, and sign-off failed it. The margin's list is read from
+  # the timer's pins in order of slack; a list cut at its count must end with a slack beyond the
+  # margin of the largest limit in it.
+  if { $margin > 0 } {
+    set count 5000
+    sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_count $count -digits 5]
+  } else {
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  }
   set nets [dict create]
   set violations 0
-  foreach line [split $text "\n"] {
-    if { ![string match "*(VIOLATED)*" $line] } {
+  set section ""
+  set rows 0
+  set sections 0
+  foreach line [concat [split $text "\n"] [list "max end"]] {
+    if { [regexp {^max (slew|capacitance|end)$} $line -> kind] } {
+      if { $margin > 0 && $section ne "" && $rows >= $count && $last_slack <= $largest * $margin / 100.0 } {
+        error "ECO: the $section list of $count pins ends inside the margin of $margin%."
+      }
+      set section $kind
+      set rows 0
+      set largest 0
+      set last_slack 0
+      incr sections
       continue
     }
-    incr violations
-    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
-      error "ECO: unparsed line of the limit report: $line"
+    if { $margin > 0 } {
+      if { ![regexp {\((MET|VIOLATED)\)\s*$} $line] } {
+        continue
+      }
+      incr rows
+      if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value slack] } {
+        error "ECO: unparsed line of the limit report: $line"
+      }
+      set largest [expr {max($largest, $limit)}]
+      set last_slack $slack
+      if { $value < $limit * (1.0 - $margin / 100.0) } {
+        # In order of slack, not of share: a later pin can be nearer its own limit
+        continue
+      }
+    } else {
+      if { ![string match "*(VIOLATED)*" $line] } {
+        continue
+      }
+      if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        error "ECO: unparsed line of the limit report: $line"
+      }
     }
+    incr violations
     set pin [get_pins -quiet $name]
     if { [llength $pin] == 1 } {
       set net [get_nets -quiet -of_objects $pin]
@@ -434,7 +475,10 @@ proc dpe_electrical_nets { block } {
     }
     dict set nets [[sta::sta_to_db_net $net] getName] $net
   }
-  utl::info FLW 997 "ECO: $violations pins over the slew or capacitance limit."
+  if { $margin > 0 && $sections != 3 } {
+    error "ECO: the limit report has [expr {$sections - 1}] sections, not slew and capacitance."
+  }
+  utl::info FLW 997 "ECO: $violations pins over the slew or capacitance limit (margin $margin%)."
   return $nets
 }
 
@@ -579,4 +623,66 @@ proc dpe_trim_early_leaves { block file {window 0.65} {stage_delay 0.09} } {
   }
   utl::info FLW 972 "ECO: [expr {$number - $first}] buffers ahead of early clock leaves."
   return [expr {$number - $first}]
+}
+
+# Clock nets whose register clock pins reach a slew of threshold (ns, the worst corner on the
+# extraction), and the global-route regions along their wires that the routes of this pass keep
+# off: each wire on Metal2 to Metal5 (the signal layers of flow/fastroute.tcl) bloated by half a
+# global-route cell (7.2 um), so that a new wire on its layer runs at least that far from it. The
+# stepping's ECO cannot repair its clock tree, which is frozen, and in run huf-7 a repeater net
+# of the second repair pass ran 250 um along clknet_leaf_11_clk_regs on Metal3, 0.2 to 1.9 um
+# from it, and took its register pins from 146.3 to 150.05 ps at typical, over sign-off's 150 ps.
+# Returns a list of {layer x1 y1 x2 y2} in microns, for dpe_guard_regions.
+proc dpe_clock_guard { block threshold {bloat 3.6} } {
+  set units [$block getDbUnitsPerMicron]
+  set guarded [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" } {
+      error "ECO: no slew at [get_full_name $pin]."
+    }
+    if { $slew >= $threshold } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { [llength $net] != 1 } {
+        error "ECO: no net at the clock pin [get_full_name $pin]."
+      }
+      set db_net [sta::sta_to_db_net $net]
+      dict set guarded [$db_net getName] $db_net
+    }
+  }
+  set regions {}
+  dict for {name net} $guarded {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      error "ECO: the guarded clock net $name has no wires."
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while { [$itr getNextPath $path] } {
+      while { [$itr getNextShape $shape] } {
+        set box [$shape cget -shape]
+        set layer [$shape cget -layer]
+        if { [$box isVia] || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 5 } {
+          continue
+        }
+        lappend regions [list [$layer getName] \
+          [expr {max(0.0, [$box xMin] / double($units) - $bloat)}] \
+          [expr {max(0.0, [$box yMin] / double($units) - $bloat)}] \
+          [expr {[$box xMax] / double($units) + $bloat}] \
+          [expr {[$box yMax] / double($units) + $bloat}]]
+      }
+    }
+  }
+  utl::info FLW 975 "ECO: [dict size $guarded] clock nets at or over [format %.3f $threshold] ns at a register, [llength $regions] wire regions closed to new routes: [dict keys $guarded]"
+  return $regions
+}
+
+# The regions of dpe_clock_guard closed to the global route
+proc dpe_guard_regions { regions } {
+  foreach region $regions {
+    lassign $region layer x1 y1 x2 y2
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 1.0
+  }
 }

@@ -169,6 +169,15 @@ HUF_SETUP_MARGIN = 0.05
 # reset net and an ahead flag's net that the ECO's router had moved, and the second pass's
 # +0.087 and -0.994 ns, on fill 1's bank number broadcast, which the patch's multiplexers join.
 HUF_REPAIR_TNS = 0
+# The repair passes keep their new wires off clock nets whose register pins reach 0.150 ns at
+# slow on the extraction, sign-off's clock slew limit at typical (on route-17 only
+# clknet_leaf_11_clk_regs, 0.190 ns at slow and 146.3 ps at typical), and take pins within 1% of
+# a slew or capacitance limit as over it: run huf-7 failed sign-off by 3.7 ps of coupling on that
+# leaf and by 0.3 fF on fanout8758 (flow/eco_common.tcl, dpe_clock_guard and dpe_electrical_nets).
+HUF_CLOCK_GUARD = 0.150
+HUF_LIMIT_MARGIN = 1
+HUF_REPAIR_VARS = DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_CLOCK_GUARD=$(HUF_CLOCK_GUARD) \
+  DPE_ECO_LIMIT_MARGIN=$(HUF_LIMIT_MARGIN)
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
@@ -181,11 +190,11 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,$(HUF_REPAIR_VARS) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair1))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,$(HUF_REPAIR_VARS)))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair2))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,$(HUF_REPAIR_VARS)))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish

@@ -87,6 +87,23 @@ if { !$patched } {
   set open_nets [dpe_open_nets $block]
   utl::info FLW 991 "ECO: [llength $open_nets] nets open in the extraction: $open_nets"
 }
+
+# Clock leaves near sign-off's clock slew limit keep new wires off theirs (dpe_clock_guard), where
+# DPE_ECO_CLOCK_GUARD gives the slew at a register clock pin, on the extraction, from which a
+# clock net is guarded: the stepping's repair passes, whose frozen clock tree cannot take a
+# repair. The regions go to the global route below.
+set guard_regions {}
+if { !$patched && [info exists ::env(DPE_ECO_CLOCK_GUARD)] && $::env(DPE_ECO_CLOCK_GUARD) ne "" } {
+  set guard_regions [dpe_clock_guard $block $::env(DPE_ECO_CLOCK_GUARD)]
+}
+
+# Pins within DPE_ECO_LIMIT_MARGIN percent of their slew or capacitance limit on the extraction
+# count as over it in the repairs below (dpe_electrical_nets): the stepping's repair passes,
+# whose last extraction has no pass after it to mend a pin that its routes take over.
+set limit_margin 0
+if { [info exists ::env(DPE_ECO_LIMIT_MARGIN)] && $::env(DPE_ECO_LIMIT_MARGIN) ne "" } {
+  set limit_margin $::env(DPE_ECO_LIMIT_MARGIN)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Slew and capacitance, then setup and hold at both corners. A patched run leaves them to the
@@ -108,7 +125,7 @@ if { !$patched } {
   # a buf_4 and kept its slew of 3.64 ns at slow through repair_design (route-12, first pass of
   # the two-pass ECO). These nets alone get repeaters every 500 um along their tree, with every
   # other net held.
-  set long_nets [dpe_electrical_nets $block]
+  set long_nets [dpe_electrical_nets $block $limit_margin]
   utl::info FLW 995 "ECO: [dict size $long_nets] nets over the slew or capacitance limit on the extraction."
   if { [dict size $long_nets] } {
     set held {}
@@ -132,7 +149,7 @@ if { !$patched } {
   # beside the driver then takes the whole load.
   set units [$block getDbUnitsPerMicron]
   set driven 0
-  dict for {name net} [dpe_electrical_nets $block] {
+  dict for {name net} [dpe_electrical_nets $block $limit_margin] {
     set db_net [$block findNet $name]
     if { [$db_net getSigType] ne "SIGNAL" || [dpe_net_pins $db_net] ne [dict get $unrepaired net $name] } {
       continue
@@ -240,6 +257,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+dpe_guard_regions $guard_regions
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 dpe_save_guides $block $changed_file $new_guides
 set kept 0
