@@ -23,16 +23,16 @@ extra_rules = false
 # Macros, pins and the clock tree stay as they are. Placement holds every other cell too, except
 # where the ECO works: the directory loses the logic that its new hit condition leaves without
 # loads, the bank arbiters take their spare flops under new names, and the repair passes' sizing
-# made the legalization move five buffers of the top level to free sites beside their old places
-# (make huf on route-17's final database, which make signoff rebuilds; on route-16's, run huf-6
-# moved four, two of them the same). The check refuses a name that matches no change, and counts
+# made the legalization move six buffers of the top level to free sites beside their old places
+# (make huf on route-17's final database, which make signoff rebuilds, run huf-8; on route-16's,
+# run huf-6 moved four, two of them the same). The check refuses a name that matches no change, and counts
 # no diode or filler cell.
 [frozen]
 start = "build/dpe/results/ihp-sg13g2/dpe/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*", "fanout8246", "fanout8253", "fanout8272",
-  "fanout9039", "fanout10605"]
-reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn and refusal flags, and its repair passes' sizing moves five top-level buffers beside their old places"
+  "fanout9034", "fanout9039", "fanout10605"]
+reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn and refusal flags, and its repair passes' sizing moves six top-level buffers beside their old places"
 
 # Cells that the ECO adds, moves or resizes, together
 [[goal]]
