@@ -11,7 +11,7 @@ include flow/views.mk
 include eco/eco.mk
 include flow/huf_ci.mk
 
-.PHONY: all unit sim ci ci-function ci-flow early signoff signoff-huf lock
+.PHONY: all unit sim ci ci-function ci-flow early signoff signoff-huf huf-paths lock
 
 all: place
 
@@ -57,3 +57,24 @@ signoff-huf: | $(HUF_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k checks DPE_FINAL=$(HUF_RESULTS) \
 	  SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/dpe_huf/parasitics CHECKS_WORK=$(CURDIR)/build/checks/huf || status=1; \
 	exit $$status
+
+# Worst paths through the stepping's changed logic, setup at slow and hold at fast, on the
+# layout and extraction of build/signoff/dpe_huf (after signoff-huf); a report, not a check
+HUF_PATHS_WORK = $(CURDIR)/build/checks/huf/paths
+HUF_PATHS_LIB = /opt/orfs/flow/platforms/ihp-sg13g2/lib
+HUF_PATHS_SO = $(CURDIR)/build/signoff/dpe_huf
+HUF_PATHS_LIBS = $(HUF_PATHS_LIB)/sg13g2_stdcell_$(1).lib \
+  $(foreach sram,512x64 64x64,$(HUF_PATHS_SO)/liberty$(HUF_PATHS_LIB)/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(2).lib)
+huf-paths: | $(HUF_RESULTS)/6_final.odb
+	mkdir -p $(HUF_PATHS_WORK)
+	ECO_START=$(DPE_FINAL)/6_final.odb ECO_FINAL=$(HUF_RESULTS)/6_final.odb ECO_CELLS=$(HUF_PATHS_WORK)/cells.txt \
+	  timeout 1800 openroad -no_init -no_splash -exit -threads 1 flow/eco_cells.tcl > $(HUF_PATHS_WORK)/cells.log 2>&1
+	SIGNOFF_OUT=$(HUF_PATHS_SO) SDC=$(CURDIR)/constraints/dpe_func.sdc CELLS=$(HUF_PATHS_WORK)/cells.txt \
+	  CORNER=slow_1p08V_125C KIND=max LIBS="$(call HUF_PATHS_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
+	  timeout 1800 openroad -no_init -no_splash -exit -threads 1 scripts/huf_paths.tcl > $(HUF_PATHS_WORK)/setup_slow.log 2>&1 & s=$$!; \
+	SIGNOFF_OUT=$(HUF_PATHS_SO) SDC=$(CURDIR)/constraints/dpe_func.sdc CELLS=$(HUF_PATHS_WORK)/cells.txt \
+	  CORNER=fast_1p32V_m40C KIND=min LIBS="$(call HUF_PATHS_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	  timeout 1800 openroad -no_init -no_splash -exit -threads 1 scripts/huf_paths.tcl > $(HUF_PATHS_WORK)/hold_fast.log 2>&1 || status=1; \
+	wait $$s || status=1; \
+	grep -E "^huf_paths|^Startpoint|^Endpoint|slack" $(HUF_PATHS_WORK)/setup_slow.log $(HUF_PATHS_WORK)/hold_fast.log; \
+	exit $${status:-0}
