@@ -13,7 +13,8 @@ registers are given in *Dunstable-DPE interface*, and the block's structure in
 and match.
 
 Figures are from run route-17 of the base revision, which sign-off passed,
-unless a row says otherwise. Layout figures of ``dpe_huf`` are given in its own
+unless a row says otherwise; release 1.0's build (run release-1) rebuilt the
+same final database byte for byte and gave the same figures. Layout figures of ``dpe_huf`` are given in its own
 section below.
 
 Pins
@@ -341,7 +342,8 @@ also counts a driver that only a higher metal joins (``make antenna-strict``),
 marked four gate areas inside the block on route-12 and left 38 markers (6 on
 Metal3, 8 on each of Metal4 to TopMetal2) on route-16 and 18 (2 on Metal3, 4
 on each of Metal4 to TopMetal2) on route-17, none within 5 um of an SRAM; on
-the stepping it left 30 on huf-6 and 18 on huf-7.
+the stepping it left 26 on release 1.0's build (run release-1; 2 on Metal3, 6
+on each of Metal4 to TopMetal2), none within 5 um of an SRAM.
 
 Metal fill and density
 ----------------------
@@ -378,47 +380,50 @@ configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
 chip can therefore swap the views of one stepping for the other without
 changing its floorplan, power grid or clock tree, but it must take every view
 of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ.
-The layout figures above are the base's. Those of ``dpe_huf`` (run huf-6,
-built on route-16, the base layout released before route-17) differ where the
-chip reads them:
+The layout figures above are the base's. Those of ``dpe_huf`` (release 1.0's
+build, run release-1, built on route-17's database; the same layout as run
+huf-8) differ where the chip reads them:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``dpe`` (route-17)
-     - ``dpe_huf`` (huf-6)
+     - ``dpe_huf`` (release-1)
    * - ``clk`` insertion delay, slow / typical / fast (ns)
      - 2.800 / 1.816 / 1.294
-     - 2.938 / 1.987 / 1.442
+     - 2.836 / 1.846 / 1.303
    * - ``clk`` skew, slow / typical / fast (ns)
      - 0.644 / 0.423 / 0.321
-     - 0.657 / 0.520 / 0.430
+     - 0.657 / 0.438 / 0.324
    * - ``clk`` mean arrival at the registers, slow (ns)
      - 2.285
-     - 2.371
+     - 2.309
    * - ``clk`` clock tree arcs of the Liberty view at slow (ns)
      - 1.846 to 2.449
-     - 1.946 to 2.568
+     - 1.852 to 2.477
    * - Clock-to-output arcs at slow (ns)
      - 1.142 to 5.940
-     - 1.142 to 6.101
+     - 1.142 to 5.907
+   * - Worst clock slew at typical (sign-off, at most 150 ps)
+     - 146.3 ps
+     - 146.8 ps
    * - IR drop, ``VSS`` / ``VDD``
      - 0.182% / 0.137%
-     - 0.186% / 0.143%
+     - 0.191% / 0.138%
    * - Power on the workload run, typical
      - 44.96 mW
-     - 46.24 mW
+     - 45.97 mW
 
-Both steppings are signed off, the second on route-16 only. Built by the same
-ECO script on route-17's database (run huf-7), it fails sign-off on two pins:
-the clock slew at ``u_host_read/cur_valid`` (150.05 ps at typical, against
-150 ps) and the load of one buffer (300.3 fF at slow, against 300 fF), so its
-views are not handed off from that run. The stepping's clock tree is
-route-16's, which the frozen check held it to, so its insertion delay and skew
-differ from route-17's by what the two base layouts differ, within the same
-limits. The chip's own clock tree targets the limits of the specification,
-which both meet.
+Both steppings are signed off in release 1.0, the second built by the ECO
+script on the base layout that the release hands off. Its clock tree, pins and
+placement outside the patch are the base's (sign-off's frozen check), so its
+insertion delay and skew differ from the base's only by the load of its new
+flops on the existing leaves and the coupling of its new wires, within the same
+limits. The chip's own
+clock tree targets the limits of the specification, which both meet. Earlier
+builds of the stepping (runs huf-6 on route-16 and huf-7 on route-17) are not
+handed off.
 
 The ports, budgets, formats, register map and reset lengths are those of the
 base. Firmware and the neighbours see these differences, given in full in

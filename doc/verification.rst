@@ -541,7 +541,9 @@ signoff-huf`` at 147d094) caught 29 of 30 mutants over all modules and 16 of
 20 in control logic. The five survivors are the base's, with the reasons given
 under Not checked: the two SRAM wrappers' read enables, the host write
 engine's word ready, ``write_here[9]`` in the directory's dirty update and the
-spare flag of the ``fill1`` edge buffer. On run huf-5 a sixth had survived,
+spare flag of the ``fill1`` edge buffer. Release 1.0's build (run release-1,
+``make signoff`` at 4b4c7e8) gave the same counts, with the same five
+survivors. On run huf-5 a sixth had survived,
 the host write term of the grant copy's read-ahead held at 1. That term is
 gone with the refusal flop. No mutant of the host write term in each bank's
 ``ahead`` survived this run, and one would have the same reason to survive: a

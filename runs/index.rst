@@ -321,6 +321,26 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 307 ECO cells
      - 0.879
      - huf-7.rst
+   * - huf-8
+     - aa4ac26 with eco/dpe_huf_rtl.patch (two flops per arbiter)
+     - the patch on route-17's final database (as huf-7), three repair passes that keep new routes off the slow clock leaf and count pins within 1% of a limit, fill, GDS; whole sign-off (trial): all checks pass
+     - +0.067 (sign-off, extracted)
+     - 0
+     - +0.040 (sign-off, fast)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean; 306 ECO cells
+     - 0.879
+     - huf-8.rst
+   * - release-1
+     - aa4ac26, and with eco/dpe_huf_rtl.patch
+     - clean checkout (3ebcd64, pulled to 4b4c7e8 during dpe's ECO) through make signoff of both levels: SIGNOFF PASS on dpe and on dpe_huf, project checks pass; signoff run --release SIGNOFF PASS on both; make views
+     - +0.125 (dpe), +0.067 (dpe_huf)
+     - 0
+     - +0.037 (dpe), +0.040 (dpe_huf)
+     - n/a (ECO)
+     - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean on both; 306 ECO cells
+     - 0.874, 0.879
+     - release-1.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
@@ -402,3 +422,5 @@ ci-12 is the same sequence on a clean clone of commit 6edaca8, with the stepping
 the base's clock wires and the ECO's skip of a pass with nothing to route, run as CI runs it
 (``env -i``, an empty ``HOME``) on an otherwise idle machine. It passed all eight steps in
 14 minutes (861 s).
+
+CI itself on commit 4b4c7e8, the scripts of release-1, passed in 15 minutes (908 s).
