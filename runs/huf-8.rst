@@ -165,8 +165,11 @@ Other checks
 The stricter antenna deck (``make antenna-strict``, 24 minutes) on release-1's GDS of this
 layout left 26 markers (2 on Metal3, 6 on each of Metal4 to TopMetal2), none beside an SRAM;
 on route-17's GDS it left 18, on huf-7's 18 and on huf-6's 30. Sign-off's antenna check on the
-kit's deck finds no net. Which nets the eight more markers than huf-7's belong to was not
-traced.
+kit's deck finds no net. The eight markers more than on huf-7 are the two gate areas of one
+cell, ``g_bank[10].u_bank/_318_`` (``sg13g2_nor3_1``), on Metal4 to TopMetal2. Of its three
+input nets only ``g_bank[10].u_bank/net10156`` has wires that differ from huf-7's: a 1.25 mm
+base net from the buffer ``wire10166`` that both builds routed again (1,235 um on route-17,
+1,257 um on huf-7, 1,249 um here). The ratio of the marked gate was not read.
 
 What failed or went unchecked
 -----------------------------
