@@ -424,3 +424,7 @@ the base's clock wires and the ECO's skip of a pass with nothing to route, run a
 14 minutes (861 s).
 
 CI itself on commit 4b4c7e8, the scripts of release-1, passed in 15 minutes (908 s).
+
+ci-13 is the same sequence on a clean clone of commit 9bf0e3a, release 1.0's tree with its
+records and the ``huf-paths`` target, run as CI runs it (``env -i``, an empty ``HOME``) on an
+otherwise idle machine. It passed all eight steps in 14 minutes (850 s).

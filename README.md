@@ -109,8 +109,9 @@ check and its failing case, the four-state reset check, the scan flush and the l
 `signoff run --early` on the stepping's synthesized netlist. Run ci-10 passed all eight steps in 15
 minutes on a nearly idle machine, within the 20 that CI aims at. Run ci-11 (c986ecd) passed all
 eight in 39 minutes at low priority beside two layout runs and a sign-off that held the machine,
-run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, and CI itself on 4b4c7e8, this
-release's scripts, in 15 minutes (908 s).
+run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4c7e8 in
+15 minutes (908 s), and run ci-13 on 9bf0e3a, this release's tree with its records, in
+14 minutes.
 
 ## Make targets
 
