@@ -89,3 +89,9 @@ max = 128
 [[goal]]
 figure = "die_area_um2"
 max = 5060000
+
+# Power recovery after release 1.0 (44.96 mW on dpe, 45.97 mW on dpe_huf): the workload run's
+# power at the typical corner, on both steppings, with every other limit kept
+[[goal]]
+figure = "power_mw"
+max = 40.0
