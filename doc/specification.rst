@@ -96,26 +96,70 @@ is idled by ``A_MEN``, never by a gated clock.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the south edge at the foot of the west vertical channel and
-its tree's root buffer stands at the centre of the middle band. The tree
-builder makes an H-tree of ``sg13g2_buf_16`` with a buffer every 400 um at most
-and leaves of eight sinks at most, the Liberty fanout limit, after grouping the
-sinks by location in two levels. Each clock gate drives a small tree of its
-own. Where a gated group is spread thin along a band (the fill engines' and the
-edge buffers' registers), the flow rebuilds that tree with the same depth and
-groups of at most eight, cut at the widest gaps between registers.
+Budget
+  The tree is designed to a budget inside the requirements' limits (3.0 ns of insertion delay,
+  0.7 ns of skew), so that a rebuild's scatter stays within them. On the final database, with
+  sign-off's extraction, in both modes and at every corner: insertion delay at most 2.7 ns and
+  skew at most 0.60 ns (the slow corner binds), and a clock slew of at most 140 ps at every
+  register clock pin at the typical corner (sign-off's limit is 150 ps). The clock tree stage
+  balances on a global route of the whole design with a skew window of 0.55 ns, leaving 0.05 ns
+  for the difference between those parasitics and the extraction. The project's clock check
+  holds the final database to this budget, and each pass of the routed-database ECO stops where
+  its result spends a budget that its input kept.
 
-The SRAM clocks are taken off ``clk`` while the tree is built, because the
-builder would otherwise put them on a tree of their own that meets the
-registers' tree only at the root. Afterwards each bank's ``A_CLK`` and its 64
-capture registers get a branch of their own from the point that served the
-registers: one buffer, one or two middle buffers and up to nine leaves along
-the pin edge, with ``A_CLK`` on one of the leaves. Their common buffer is two
-levels above the leaves, since at a fanout of eight one level covers only 64
-sinks and a bank has 65. The task SRAM and its 48 capture registers share one
-middle buffer. The flow then delays the leaves that are more than 0.6 ns early,
-moves a buffer on a long wire of a late path to the middle of that wire, and
-only then repairs timing with the constraints read again for the built tree.
+Root and trunk
+  ``clk`` enters on the south edge at the foot of the west vertical channel and its tree's root
+  buffer stands at the centre of the middle band, the middle of the sinks, so that the four bank
+  rows and the far corners are equally far from it. The tree builder makes an H-tree of
+  ``sg13g2_buf_16`` with a buffer every 400 um at most, after grouping the sinks by location in
+  two levels, and the global router gives its wires their layers: no trunk of its own on Metal5
+  with wider wires is built. The wire from the pin to the root (about 1.4 mm through the west
+  channel) takes about 0.58 ns at slow; buffers along it gave no gain on a rebuild of release 1.0
+  (0.5 ns of the same wire with two more stages), so it stays one net. The far bank corners set
+  the insertion delay; nothing is added on their paths (Padding).
+
+Levels and fanout
+  Every clock net drives at most eight loads, the Liberty fanout limit. Leaves drive at most eight
+  registers; a register that the builder hangs on a branch net moves onto the nearest leaf of the
+  same clock gate with room.
+
+Clock gates
+  Clock gates are ``sg13g2_slgcp_1`` behind ``dpe_clock_gate``, inserted by synthesis on every
+  register group with an enable. Each gate stands among its registers and drives a small tree of
+  its own. Where a gated group is spread thin along a band (the fill engines' and the edge
+  buffers' registers), the flow rebuilds that tree with the same depth and groups of at most
+  eight, cut at the widest gaps between registers.
+
+SRAM clocks
+  The SRAM clocks are taken off ``clk`` while the tree is built, because the builder would
+  otherwise put them on a tree of their own that meets the registers' tree only at the root.
+  Afterwards each bank's ``A_CLK`` and its 64 capture registers get a branch of their own from the
+  point that served the registers: one buffer, one or two middle buffers and up to nine leaves
+  along the pin edge, with ``A_CLK`` on one of the leaves. The task SRAM and its 48 capture
+  registers share one middle buffer.
+
+Sizes by load
+  The leaves, and the buffers that drive only leaves, take ``sg13g2_buf_4`` or ``sg13g2_buf_8``
+  where every load still sees a slew of at most 0.10 ns at slow on global-route parasitics and the
+  latest load arrives at most 0.03 ns later than with ``sg13g2_buf_16``; the levels above keep
+  ``sg13g2_buf_16``, since their wires are long and a smaller buffer there meets the slew and not
+  the delay.
+
+Padding
+  The tree builder's own padding (single-load chains of ``sg13g2_buf_16``) is taken out. Early
+  branches are then delayed where they leave the tree: from the root down, a buffer, clock gate
+  or capture root whose sinks all lie early enough gets delay cells ahead of its input, in its
+  own place, until its earliest sink is within the window of the tree's latest sink and its
+  latest sink is no later than that; a node whose sinks spread wider passes to its children. The
+  latest branches get no padding. The padding cells are ``sg13g2_dlygate4sd1_1`` (about 0.3 ns at
+  slow, 1.5 fF of input) and ``sg13g2_buf_4`` for the rest in steps of 0.1 ns, never
+  ``sg13g2_buf_16``. The routed-database ECO pads only single leaves that feed no clock gate or
+  buffer, with the same cells, and each padding cell must stand within 30 um of the cell that it
+  drives.
+
+Before the padding the flow moves a buffer on a long wire of a late path to the middle of that
+wire, and after it repairs timing with the constraints read again for the built tree. The tree's figures of each
+run (insertion delay, skew, padding cells and the clock group's power) are in the run's record.
 
 ``fw_clk`` has 54 sinks at the west end of the middle band, and its root stands
 beside the register port there.

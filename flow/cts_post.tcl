@@ -21,7 +21,16 @@ proc capture_registers { sram } {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [dpe_by_name $registers]
+}
+
+# Database objects in the order of their names, once each. A list of object handles sorted as
+# strings is in the order of their memory addresses, which differs from one run and one machine
+# to the next: on a clean rebuild of release 1.0 the capture branches took other attachment nets
+# from this stage on, and the tree's latest sink moved from 2.84 to 3.20 ns.
+proc dpe_by_name { objects } {
+  set keyed [lsort -unique -index 0 [lmap object $objects { list [$object getName] $object }]]
+  return [lmap item $keyed { lindex $item 1 }]
 }
 
 proc driver_of { net } {
@@ -280,7 +289,9 @@ foreach name $::dpe_sram_clocks {
   }
   lappend sinks [$sram findITerm A_CLK]
 
-  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  # The leaf that holds most of the registers, the first by name among equals
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing \
+    [lsort -stride 2 -index 0 $leaves]] 0]]
   for { set level 0 } { $level < 3 } { incr level } {
     set net [[[[driver_of $net] getInst] findITerm A] getNet]
   }
@@ -289,11 +300,11 @@ foreach name $::dpe_sram_clocks {
   set positions {}
   foreach pin $sinks {
     lassign [$pin getAvgXY] found x y
-    lappend positions [list $pin $x $y]
+    lappend positions [list $pin $x $y [[$pin getInst] getName]]
   }
   set along [expr {[[$sram getBBox] getDX] > [[$sram getBBox] getDY] ? 1 : 2}]
   set ordered {}
-  foreach item [lsort -integer -index $along $positions] {
+  foreach item [lsort -integer -index $along [lsort -index 3 $positions]] {
     lappend ordered [lindex $item 0]
   }
   foreach pin $ordered {
@@ -338,6 +349,7 @@ foreach name $::dpe_sram_clocks {
   }
   incr index
 }
+
 detailed_placement
 
 # Global route for the clock arrivals, with the layers and wire rules of the routing stage
@@ -491,12 +503,7 @@ foreach inst $moved {
 }
 detailed_placement
 
-# Late subtrees
-# The tree builder pads its branches with delay buffers (delaybuf_*) against its own estimate of
-# the slowest branch. Once the gated and capture branches are rebuilt here, a padded subtree can
-# hold the latest sinks, and its padding then only adds insertion delay. Such a padding buffer is
-# taken out, the latest subtree first, where every sink below it still arrives one buffer delay
-# after the earliest sink of the tree, so that the skew does not grow.
+# Clock sink arrivals and subtrees, for the steps below
 proc clock_sink_arrivals { } {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -523,7 +530,7 @@ proc subtree_sinks { inst } {
       }
       set load [$pin getInst]
       set master [[$load getMaster] getName]
-      if { [string match sg13g2_buf_* $master] } {
+      if { [regexp {^sg13g2_(buf|dlygate)} $master] } {
         lappend pending [[$load findITerm X] getNet]
       } elseif { [string match *lgcp* $master] } {
         lappend pending [[$load findITerm GCLK] getNet]
@@ -535,77 +542,50 @@ proc subtree_sinks { inst } {
   return $sinks
 }
 
-set stage_delay 0.12
+# The tree builder's padding
+# The tree builder pads its branches with chains of sg13g2_buf_16 (delaybuf_*) against its own
+# estimate of the slowest branch, before the gated and capture branches are rebuilt here, and
+# its estimate does not see the global route: on a rebuild of release 1.0 the latest sink of
+# the tree sat behind five of them (0.5 ns). Every such buffer that drives a single load is taken
+# out; the early branches are padded again below, on global-route parasitics, with delay cells.
+clock_route_open
 set padding_removed 0
-for { set round 0 } { $round < 40 } { incr round } {
-  clock_estimate
-  set arrivals [clock_sink_arrivals]
-  set values [dict values $arrivals]
-  set latest [tcl::mathfunc::max {*}$values]
-  set earliest [tcl::mathfunc::min {*}$values]
-  set candidates {}
-  dict for {pin arrival} $arrivals {
-    if { $arrival < $latest - 0.1 } {
-      continue
-    }
-    set net [$pin getNet]
-    for { set level 0 } { $level < 24 } { incr level } {
-      set driver [driver_of $net]
-      if { $driver eq "" } {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match *lgcp* $master] } {
-        set net [[$inst findITerm CLK] getNet]
-        continue
-      }
-      if { ![string match sg13g2_buf_* $master] } {
-        break
-      }
-      if { [string match *delaybuf_* [$inst getName]] && $inst ni $candidates } {
-        lappend candidates $inst
-      }
-      set net [[$inst findITerm A] getNet]
+foreach inst [dpe_by_name [$block getInsts]] {
+  if { ![string match *delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if { $input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] } {
+    continue
+  }
+  foreach pin [$output getITerms] {
+    if { [$pin getIoType] eq "INPUT" } {
+      $pin disconnect
+      $pin connect $input
     }
   }
-  set best ""
-  set best_earliest 0.0
-  foreach inst $candidates {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set fanout [expr {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1}]
-    if { $fanout > 8 || [llength [$input getBTerms]] } {
-      continue
-    }
-    set low 1e9
-    foreach sink [subtree_sinks $inst] {
-      if { [dict exists $arrivals $sink] } {
-        set low [expr {min($low, [dict get $arrivals $sink])}]
-      }
-    }
-    if { $low - $stage_delay >= $earliest && $low > $best_earliest } {
-      set best $inst
-      set best_earliest $low
-    }
-  }
-  if { $best eq "" } {
-    break
-  }
-  clock_route_open
-  set input [[$best findITerm A] getNet]
-  set output [[$best findITerm X] getNet]
-  set loads [lmap pin [$output getITerms] { if { [$pin getIoType] eq "INPUT" } { set pin } else { continue } }]
-  foreach pin $loads {
-    $pin disconnect
-    $pin connect $input
-  }
-  odb::dbInst_destroy $best
+  odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   incr padding_removed
 }
-utl::info FLW 959 [format "%d padding buffers removed from late subtrees, latest sink at %.3f ns, earliest at %.3f ns." \
-  $padding_removed $latest $earliest]
+# The tree builder's dummy loads (clkload*, sg13g2_buf_16 with nothing on their output) balance
+# its own estimate of a net's load; on the workload run of a rebuild of release 1.0, 56 of them
+# took 0.96 mW. They go too, and the padding below balances on the global route.
+set dummies_removed 0
+foreach inst [dpe_by_name [$block getInsts]] {
+  if { [string match *clkload* [$inst getName]] && [[$inst findITerm X] getNet] eq "NULL" } {
+    odb::dbInst_destroy $inst
+    incr dummies_removed
+  }
+}
+utl::info FLW 947 "$dummies_removed dummy loads of the tree builder removed."
+clock_estimate
+set values [dict values [clock_sink_arrivals]]
+utl::info FLW 959 [format "%d padding buffers of the tree builder removed, latest sink at %.3f ns, earliest at %.3f ns." \
+  $padding_removed [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+detailed_placement
+
 
 # Sinks on branch nets
 # The tree builder can hang a register on a branch net beside the leaf buffers that the net
@@ -725,91 +705,306 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 }
 utl::info FLW 965 "$moved_sinks sinks moved from branch nets onto leaves."
 
-# Early leaves
-# Leaves close to the root clock their registers up to 0.75 ns before the latest ones, which
-# alone puts the skew over its limit. Each such leaf gets one or two buffers ahead of it, in
-# its own place, until its earliest sink is within 0.6 ns of the latest. Capture leaves are
-# left as they are, since their SRAM's clock pin sits on only one of them.
+# Buffer sizes by load
+# The tree builder and the rebuilt branches use sg13g2_buf_16 throughout: 2,034 of them on a
+# rebuild of release 1.0, whose input pins alone (17 fF each) switch 35 pF every cycle. The
+# leaves now take the smaller sg13g2_buf_4 or sg13g2_buf_8 where every load still sees a slew
+# within the target at slow on global-route parasitics and the latest load's arrival grows by
+# at most the delay allowance. The levels above keep their size: sized by slew alone, they took
+# the latest sink from 2.82 to 5.66 ns, since a smaller buffer on a long branch wire meets the
+# slew target and not the delay; with the level above the leaves sized too, the latest sink
+# moved from 2.47 to 2.70 ns. Capture branches, whose leaves run along 800 um of an SRAM's pin
+# edge, keep theirs. On the rebuild's tree, sizing the leaves cut the clock group's power at
+# typical (OpenSTA's default activity) from 33.5 to 23.9 mW (run cts-trial-2).
+set clock_slew_target 0.100
+set clock_delay_allowance 0.030
+set clock_sized_levels 0
+proc clock_buffer_height { inst heights } {
+  set height 0
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    if { [$pin getIoType] ne "INPUT" } {
+      continue
+    }
+    set load [$pin getInst]
+    if { [dict exists $heights [$load getName]] } {
+      set height [expr {max($height, [dict get $heights [$load getName]] + 1)}]
+    }
+  }
+  return $height
+}
+proc clock_load_pins { inst } {
+  set pins {}
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    if { [$pin getIoType] eq "INPUT" } {
+      set sta_pin [get_pins -quiet [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if { $sta_pin ne "" } {
+        lappend pins $sta_pin
+      }
+    }
+  }
+  return $pins
+}
+proc clock_load_worst { inst property } {
+  set worst 0.0
+  foreach pin [clock_load_pins $inst] {
+    set worst [expr {max($worst, [get_property $pin $property])}]
+  }
+  return $worst
+}
+proc size_clock_buffers { target allowance levels } {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+      continue
+    }
+    lappend buffers $inst
+  }
+  # Heights: 0 for a buffer that drives no clock buffer, one more than its highest load else
+  set heights [dict create]
+  foreach inst $buffers {
+    dict set heights [$inst getName] 0
+  }
+  for { set pass 0 } { $pass < 40 } { incr pass } {
+    set changed 0
+    foreach inst $buffers {
+      set height [clock_buffer_height $inst $heights]
+      if { $height != [dict get $heights [$inst getName]] } {
+        dict set heights [$inst getName] $height
+        set changed 1
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  set order [lsort -integer -index 1 [lsort -index 2 \
+    [lmap inst $buffers { list $inst [dict get $heights [$inst getName]] [$inst getName] }]]]
+  set counts [dict create]
+  foreach item $order {
+    lassign $item inst height
+    set original [[$inst getMaster] getName]
+    if { $height > $levels || [string match capture_* [$inst getName]] } {
+      continue
+    }
+    set arrival [clock_load_worst $inst arrival_max_rise]
+    set chosen $original
+    foreach size {sg13g2_buf_4 sg13g2_buf_8} {
+      if { $size eq $original } {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if { [clock_load_worst $inst slew_max] <= $target
+           && [clock_load_worst $inst arrival_max_rise] - $arrival <= $allowance } {
+        set chosen $size
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    dict incr counts "level $height $chosen"
+  }
+  utl::info FLW 944 "Clock buffers sized by load (slew at most $target ns at slow, $allowance ns more delay): $counts."
+}
 clock_estimate
-set window 0.6
-set stage_delay 0.12
-set latest 0.0
-set leaf_arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if { abs($arrival) > 1e6 } {
-    continue
-  }
-  set latest [expr {max($latest, $arrival)}]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { [dict exists $leaf_arrivals $net] } {
-    lassign [dict get $leaf_arrivals $net] earliest last
-    dict set leaf_arrivals $net [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
-  } else {
-    dict set leaf_arrivals $net [list $arrival $arrival]
-  }
-}
-set trimmed 0
-set number 0
-clock_route_open
-dict for {net span} $leaf_arrivals {
-  lassign $span earliest last
-  set leaf [[driver_of $net] getInst]
-  if { ![string match sg13g2_buf_* [[$leaf getMaster] getName]] || [string match capture_* [$leaf getName]] } {
-    continue
-  }
-  set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
-  set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    set input [$leaf findITerm A]
-    set feed [$input getNet]
-    $input disconnect
-    set delay [place_buffer trim_[incr number] $buffer [list $input]]
-    $delay connect $feed
-    set leaf [$delay getInst]
-  }
-  if { $stages > 0 } {
-    incr trimmed
-  }
-}
-
-# Capture branches are delayed as a whole, ahead of their root, so that an SRAM clock keeps its
-# place among its capture registers. The arrivals are those read before the early leaves were
-# delayed, since a capture branch and a leaf share no sink.
-set arrivals [clock_sink_arrivals]
-foreach root [$block getInsts] {
-  if { ![string match capture_root_* [$root getName]] } {
-    continue
-  }
-  set times [lmap sink [subtree_sinks $root] {
-    if { [dict exists $arrivals $sink] } { dict get $arrivals $sink } else { continue }
-  }]
-  if { ![llength $times] } {
-    continue
-  }
-  set earliest [tcl::mathfunc::min {*}$times]
-  set last [tcl::mathfunc::max {*}$times]
-  set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
-  set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    set input [$root findITerm A]
-    set feed [$input getNet]
-    $input disconnect
-    set delay [place_buffer trim_[incr number] $buffer [list $input]]
-    $delay connect $feed
-    set root [$delay getInst]
-  }
-  if { $stages > 0 } {
-    incr trimmed
-  }
-}
-utl::info FLW 957 [format "%d early leaves delayed by %d buffers, latest sink at %.3f ns." $trimmed $number $latest]
+size_clock_buffers $clock_slew_target $clock_delay_allowance $clock_sized_levels
 detailed_placement
+
+# Padding
+# Early branches are delayed where they leave the tree, not leaf by leaf: from the root down,
+# each clock buffer, delay cell or clock gate whose sinks all lie early enough and late enough
+# gets delay cells ahead of its input, so that its earliest sink comes within the window of the
+# latest sink of the tree and its latest sink no later than that; a node whose sinks spread
+# wider than that passes the question to its children. The latest branches get nothing, so the
+# padding never adds insertion delay. A capture branch is padded as a whole, ahead of its root,
+# so that an SRAM clock keeps its place among its capture registers. The padding is
+# sg13g2_dlygate4sd1_1 (about 0.3 ns at slow, 1.5 fF of input) for whole steps of 0.3 ns and
+# sg13g2_buf_4 (about 0.1 ns) for the rest, not sg13g2_buf_16 (0.1 ns for 17 fF of input and
+# its own switching): on a rebuild of release 1.0, 1,585 such buffers took 17.7 mW. Each goes
+# in its node's own place. The window leaves 0.05 ns of the skew budget (0.60 ns) for the
+# difference between these parasitics and sign-off's extraction.
+set window 0.55
+set delay_step 0.30
+set buffer_step 0.10
+proc pad_clock_input { inst count_delay count_buffer number_name } {
+  upvar $number_name number
+  set block [ord::get_db_block]
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set buffer_cell [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [$inst getLocation] x y
+  set cells [concat [lrepeat $count_buffer $buffer_cell] [lrepeat $count_delay $delay_cell]]
+  foreach master $cells {
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    set feed [$input getNet]
+    set name trim_[incr number]
+    set pad [odb::dbInst_create $block $master $name]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block $name]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    $input connect $pad_net
+    [$pad findITerm X] connect $pad_net
+    [$pad findITerm A] connect $feed
+    set inst $pad
+  }
+}
+# Tree nodes driven by a net: buffers, delay cells and clock gates
+proc clock_nodes_on { net } {
+  set nodes {}
+  foreach pin [$net getITerms] {
+    if { [$pin getIoType] ne "INPUT" } {
+      continue
+    }
+    set load [$pin getInst]
+    if { [regexp {^sg13g2_(buf|dlygate)|lgcp} [[$load getMaster] getName]] } {
+      lappend nodes $load
+    }
+  }
+  return [dpe_by_name $nodes]
+}
+proc clock_node_output { inst } {
+  set output [$inst findITerm X]
+  if { $output eq "NULL" } {
+    set output [$inst findITerm GCLK]
+  }
+  return [$output getNet]
+}
+# Earliest and latest arrival of each node's sinks, into the array named
+proc clock_node_spans { inst arrivals spans_name } {
+  upvar $spans_name spans
+  set low 1e9
+  set high -1e9
+  set net [clock_node_output $inst]
+  if { $net ne "NULL" } {
+    foreach pin [$net getITerms] {
+      if { [$pin getIoType] eq "INPUT" && [dict exists $arrivals $pin] } {
+        set arrival [dict get $arrivals $pin]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+      }
+    }
+    foreach node [clock_nodes_on $net] {
+      lassign [clock_node_spans $node $arrivals spans] node_low node_high
+      set low [expr {min($low, $node_low)}]
+      set high [expr {max($high, $node_high)}]
+    }
+  }
+  set spans([$inst getName]) [list $low $high]
+  return [list $low $high]
+}
+proc pad_clock_node { inst spans_name arrivals_name latest window delay_step buffer_step number_name counts_name } {
+  upvar $spans_name spans $arrivals_name arrivals $number_name number $counts_name counts
+  lassign $spans([$inst getName]) low high
+  if { $low > 1e8 } {
+    return
+  }
+  set needed [expr {$latest - $window - $low}]
+  if { $needed < $buffer_step / 2 } {
+    return
+  }
+  set room [expr {$latest - $high - 0.06}]
+  set net [clock_node_output $inst]
+  set children [expr {$net eq "NULL" ? {} : [clock_nodes_on $net]}]
+  if { $room >= $needed || ![llength $children] || [string match capture_root_* [$inst getName]] } {
+    set delay [expr {min(ceil($needed / $buffer_step - 1e-6) * $buffer_step, floor($room / $buffer_step + 1e-6) * $buffer_step)}]
+    if { $delay < $buffer_step / 2 } {
+      return
+    }
+    set count_delay [expr {int($delay / $delay_step + 1e-6)}]
+    set count_buffer [expr {int(($delay - $count_delay * $delay_step) / $buffer_step + 0.5)}]
+    pad_clock_input $inst $count_delay $count_buffer number
+    dict incr counts delay $count_delay
+    dict incr counts buffer $count_buffer
+    dict incr counts nodes
+    return
+  }
+  foreach child $children {
+    pad_clock_node $child spans arrivals $latest $window $delay_step $buffer_step number counts
+  }
+  # Registers on this node's own net beside its children: the early ones move behind a chain of
+  # their own, ending in a sg13g2_buf_4 that drives them, placed among them
+  set early {}
+  set early_high -1e9
+  set early_low 1e9
+  foreach pin [$net getITerms] {
+    if { [$pin getIoType] eq "INPUT" && [dict exists $arrivals $pin]
+         && [dict get $arrivals $pin] < $latest - $window } {
+      lappend early $pin
+      set early_low [expr {min($early_low, [dict get $arrivals $pin])}]
+      set early_high [expr {max($early_high, [dict get $arrivals $pin])}]
+    }
+  }
+  if { ![llength $early] } {
+    return
+  }
+  set needed [expr {$latest - $window - $early_low}]
+  set room [expr {$latest - $early_high - 0.06}]
+  set delay [expr {min(ceil($needed / $buffer_step - 1e-6) * $buffer_step, floor($room / $buffer_step + 1e-6) * $buffer_step)}]
+  if { $delay < $buffer_step / 2 } {
+    return
+  }
+  foreach pin $early {
+    $pin disconnect
+  }
+  set driver [place_buffer trim_[incr number] [[ord::get_db] findMaster sg13g2_buf_4] $early]
+  $driver connect $net
+  set delay [expr {$delay - $buffer_step}]
+  set count_delay [expr {int($delay / $delay_step + 1e-6)}]
+  set count_buffer [expr {int(($delay - $count_delay * $delay_step) / $buffer_step + 0.5)}]
+  pad_clock_input [$driver getInst] $count_delay $count_buffer number
+  dict incr counts delay $count_delay
+  dict incr counts buffer [expr {$count_buffer + 1}]
+  dict incr counts nodes
+  utl::info FLW 946 "[llength $early] early registers on [$net getName] moved behind their own padding."
+}
+# The padding's delays are estimates, so it runs again on the new arrivals, up to three rounds,
+# until no branch is padded: on run cts-trial-2's third tree one round left six registers
+# 0.07 ns short of the window.
+set number 0
+set root_net [[$block findBTerm clk] getNet]
+for { set round 1 } { $round <= 3 } { incr round } {
+  clock_estimate
+  set arrivals [clock_sink_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  array unset spans
+  array set spans {}
+  set roots [clock_nodes_on $root_net]
+  foreach node $roots {
+    clock_node_spans $node $arrivals spans
+  }
+  set counts [dict create delay 0 buffer 0 nodes 0]
+  clock_route_open
+  foreach node $roots {
+    pad_clock_node $node spans arrivals $latest $window $delay_step $buffer_step number counts
+  }
+  utl::info FLW 957 [format "Padding round %d: %d early branches padded by %d delay cells and %d buffers, latest sink at %.3f ns." \
+    $round [dict get $counts nodes] [dict get $counts delay] [dict get $counts buffer] $latest]
+  detailed_placement
+  if { [dict get $counts nodes] == 0 } {
+    break
+  }
+}
 clock_estimate
 set arrivals [clock_sink_arrivals]
 set values [dict values $arrivals]
 utl::info FLW 962 [format "Clock sinks on global-route parasitics: latest %.3f ns, earliest %.3f ns." \
   [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+set padding [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sg13g2_(buf|dlygate)} $master] && [[$inst findITerm X] getNet] ne "NULL"
+       && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK" } {
+    dict incr padding [expr {[regexp {trim_|delaybuf_} [$inst getName]] ? "padding" : "tree"} ]_$master
+  }
+}
+utl::info FLW 945 "Clock cells: $padding."
 
 # Constraints with the built tree
 # The port budgets count from the tree's mean arrival, so the SDC is read again now.

@@ -569,8 +569,11 @@ proc dpe_write_leaf_arrivals { file } {
 # (dpe_write_leaf_arrivals), and the buffers go in before the parasitics are read, since the
 # resizer stops on nets changed after that (EST-0104). Capture leaves are left as they are, since
 # their SRAM's clock pin sits on only one of them. Returns the number of buffers put in.
-proc dpe_trim_early_leaves { block file {window 0.65} {stage_delay 0.09} } {
-  set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+proc dpe_trim_early_leaves { block file {window 0.55} } {
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set buffer_cell [[ord::get_db] findMaster sg13g2_buf_4]
+  set delay_step 0.30
+  set buffer_step 0.10
   set input [open $file]
   set lines [split [string trim [read $input]] "\n"]
   close $input
@@ -598,14 +601,31 @@ proc dpe_trim_early_leaves { block file {window 0.65} {stage_delay 0.09} } {
     if { ![string match sg13g2_buf_* [[$leaf getMaster] getName]] || [string match capture_* $name] } {
       continue
     }
-    set stages [expr {int(ceil(($latest - $window - $earliest) / $stage_delay))}]
-    set stages [expr {min($stages, 4, int(($latest - $last) / $stage_delay))}]
-    for { set stage 0 } { $stage < $stages } { incr stage } {
+    # A leaf that also feeds a clock gate or a buffer is left alone: its file entry holds only
+    # its own registers, and a delay ahead of it would delay the whole subtree below as well.
+    set feeds_tree 0
+    foreach term [[[$leaf findITerm X] getNet] getITerms] {
+      if { [$term getIoType] eq "INPUT"
+           && [regexp {lgcp|^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]] } {
+        set feeds_tree 1
+      }
+    }
+    if { $feeds_tree } {
+      continue
+    }
+    set wanted [expr {min($latest - $window - $earliest, $latest - $last)}]
+    if { $wanted < $buffer_step } {
+      continue
+    }
+    set count_delay [expr {int($wanted / $delay_step)}]
+    set count_buffer [expr {int(($wanted - $count_delay * $delay_step) / $buffer_step)}]
+    set cells [concat [lrepeat $count_buffer $buffer_cell] [lrepeat $count_delay $delay_cell]]
+    foreach master $cells {
       set input [$leaf findITerm A]
       set feed [$input getNet]
       lassign [$leaf getLocation] x y
       set trim_name eco_trim_[incr number]
-      set trim [odb::dbInst_create $block $buffer $trim_name]
+      set trim [odb::dbInst_create $block $master $trim_name]
       $trim setLocation $x $y
       $trim setPlacementStatus PLACED
       set trim_net [odb::dbNet_create $block $trim_name]
@@ -616,13 +636,42 @@ proc dpe_trim_early_leaves { block file {window 0.65} {stage_delay 0.09} } {
       [$trim findITerm A] connect $feed
       set leaf $trim
     }
-    if { $stages > 0 } {
-      utl::info FLW 971 [format "ECO: leaf %s (sinks from %.3f ns, latest %.3f ns) delayed by %d buffers." \
-        $name $earliest $latest $stages]
+    utl::info FLW 971 [format "ECO: leaf %s (sinks from %.3f ns, latest %.3f ns) delayed by %d delay cells and %d buffers." \
+      $name $earliest $latest $count_delay $count_buffer]
+  }
+  utl::info FLW 972 "ECO: [expr {$number - $first}] padding cells ahead of early clock leaves."
+  return [expr {$number - $first}]
+}
+
+# Padding cells beside their loads
+# After legalization each padding cell (name pattern given) must stand within the distance (um)
+# of the cell that it drives; an error otherwise. On the clean rebuild of release 1.0 an ECO
+# padding buffer stood at the end of a 529 fF net, 0.8 ns of wire from its leaf.
+proc dpe_check_padding { block pattern {distance 30} } {
+  set units [$block getDbUnitsPerMicron]
+  set far {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    incr count
+    lassign [$inst getLocation] x y
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if { [$term getIoType] ne "INPUT" } {
+        continue
+      }
+      lassign [[$term getInst] getLocation] load_x load_y
+      set gap [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($units)}]
+      if { $gap > $distance } {
+        lappend far [format "%s %.0f um from %s" [$inst getName] $gap [[$term getInst] getName]]
+      }
     }
   }
-  utl::info FLW 972 "ECO: [expr {$number - $first}] buffers ahead of early clock leaves."
-  return [expr {$number - $first}]
+  if { [llength $far] } {
+    utl::error FLW 937 "[llength $far] padding cells over $distance um from their loads: [join [lrange $far 0 9] {; }]"
+  }
+  utl::info FLW 936 "$count padding cells ($pattern), each within $distance um of its loads."
 }
 
 # Clock nets whose register clock pins reach a slew of threshold (ns, the worst corner on the
@@ -685,4 +734,81 @@ proc dpe_guard_regions { regions } {
     lassign $region layer x1 y1 x2 y2
     set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 1.0
   }
+}
+
+# Pass gate of the ECO, on the extraction of a pass's result (flow/eco_extract.tcl)
+# Writes the insertion delay (latest sink), earliest sink and skew of clk at slow and the count
+# of pins within 1% of a slew or capacitance limit to the file given. The make recipe stops (an
+# error here) where:
+# - DPE_ECO_GATE_INPUT names the file of the pass's input and this result's insertion delay or
+#   skew is over the clock budget and worse than that input's by more than 5 ps: a pass may not
+#   spend a budget that the tree no longer has (the fourth pass of the clean rebuild of release
+#   1.0 took the skew from 0.852 to 1.373 ns at slow and the flow went on);
+# - DPE_ECO_GATE_FINAL is 1 (the last pass's result) and the insertion delay or skew is over the
+#   budget, or any pin lies within 1% of its slew or capacitance limit.
+# The budget is the specification's (Clock tree): 2.7 ns of insertion delay and 0.60 ns of skew
+# at slow on the final extraction.
+proc dpe_eco_gate { file } {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) > 1e6 } {
+      continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  if { $latest < 0 } {
+    error "ECO gate: no clock arrival on the sinks of clk."
+  }
+  set skew [expr {$latest - $earliest}]
+  set near [dict size [dpe_electrical_nets [ord::get_db_block] 1]]
+  set output [open $file w]
+  puts $output [format "insertion %.3f earliest %.3f skew %.3f near_limit_nets %d" $latest $earliest $skew $near]
+  close $output
+  utl::info FLW 939 [format "ECO gate: insertion %.3f ns, skew %.3f ns at slow, %d nets within 1%% of a limit." \
+    $latest $skew $near]
+  set failures [dpe_eco_gate_judge $latest $skew $near \
+    [expr {[info exists ::env(DPE_ECO_GATE_INPUT)] ? $::env(DPE_ECO_GATE_INPUT) : ""}] \
+    [expr {[info exists ::env(DPE_ECO_GATE_FINAL)] && $::env(DPE_ECO_GATE_FINAL) eq "1"}]]
+  if { [llength $failures] } {
+    utl::error FLW 938 "ECO gate: [join $failures {; }]."
+  }
+}
+
+# The gate's verdict on a result's insertion delay, skew and count of nets near a limit (see
+# dpe_eco_gate): the list of failures, empty where the result passes. input_file is the clock
+# file of the pass's input, or empty; final is 1 for the last pass's result. Plain Tcl, so that
+# tests/cases/eco_gate.tcl can try it on bad inputs.
+proc dpe_eco_gate_judge { latest skew near input_file final } {
+  set max_insertion 2.7
+  set max_skew 0.60
+  set failures {}
+  if { $input_file ne "" } {
+    set input [open $input_file]
+    set text [string trim [read $input]]
+    close $input
+    if { ![regexp {^insertion ([0-9.]+) earliest ([0-9.]+) skew ([0-9.]+) near_limit_nets ([0-9]+)$} $text -> in_latest in_earliest in_skew in_near] } {
+      error "ECO gate: unparsed file $input_file: $text"
+    }
+    if { $latest > $max_insertion && $latest > $in_latest + 0.005 } {
+      lappend failures [format "insertion delay %.3f ns over %.1f ns and worse than the input's %.3f ns" $latest $max_insertion $in_latest]
+    }
+    if { $skew > $max_skew && $skew > $in_skew + 0.005 } {
+      lappend failures [format "skew %.3f ns over %.2f ns and worse than the input's %.3f ns" $skew $max_skew $in_skew]
+    }
+  }
+  if { $final } {
+    if { $latest > $max_insertion } {
+      lappend failures [format "insertion delay %.3f ns over %.1f ns" $latest $max_insertion]
+    }
+    if { $skew > $max_skew } {
+      lappend failures [format "skew %.3f ns over %.2f ns" $skew $max_skew]
+    }
+    if { $near > 0 } {
+      lappend failures "$near nets with a pin within 1% of a slew or capacitance limit"
+    }
+  }
+  return $failures
 }

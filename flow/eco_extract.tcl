@@ -39,6 +39,12 @@ foreach corner $::env(CORNERS) {
 # Clock arrivals of the leaves, which the last pass of the base's ECO reads
 source [file join $::env(DPE_FLOW) eco_common.tcl]
 dpe_write_leaf_arrivals ${name}_leaves.txt
+
+# The pass gate (dpe_eco_gate): this extraction's insertion delay and skew of clk at slow, and
+# its pins within 1% of a slew or capacitance limit, in REPORTS_DIR/NAME_clock.txt; checked
+# against the extraction of the pass's input where DPE_ECO_GATE_INPUT names that file, and
+# against the clock budget and the 1% rule where DPE_ECO_GATE_FINAL is 1.
+dpe_eco_gate $::env(REPORTS_DIR)/$::env(DPE_EXTRACT_NAME)_clock.txt
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {cap slew fanout} -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {cap slew fanout} -digits 3
 report_check_types -max_slew -max_capacitance -violators

@@ -6,8 +6,11 @@ source [file join $::env(DPE_FLOW) eco_common.tcl]
 set block [ord::get_db_block]
 
 lassign [dpe_violation_nets $::env(REPORTS_DIR)/5_4_eco_$::env(DPE_ECO_ROUND)_drc.rpt] count nets
+# A pass that leaves routing violations stops here, with no routed database written, so that
+# no fill, GDS or sign-off follows it: a clean rebuild of release 1.0 carried one Metal2 short of
+# its fourth pass into the GDS with only a warning.
 if { $count > 0 } {
-  utl::warn FLW 985 "ECO: $count routing violations remain after round $::env(DPE_ECO_ROUND)."
+  utl::error FLW 985 "ECO: $count routing violations remain after round $::env(DPE_ECO_ROUND)."
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -7,20 +7,32 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
+# Fingerprint of a stage's database (flow/fingerprint.tcl): cells, routed wire length and hashes
+# of the placement and the routing, into the stage's log folder and build/dpe/fingerprints.txt,
+# so that two builds can be compared stage by stage. $(1) is the database, $(2) the stage's name.
+define fingerprint
+	FINGERPRINT_DB=$(1) FINGERPRINT_STAGE=$(2) openroad -no_init -exit $(CURDIR)/flow/fingerprint.tcl \
+	  > $(DPE_WORK)/fingerprint_$(2).log 2>&1 || { cat $(DPE_WORK)/fingerprint_$(2).log; exit 1; }
+	grep 'FLW-0931' $(DPE_WORK)/fingerprint_$(2).log | tee -a $(DPE_WORK)/fingerprints.txt
+endef
+
 .PHONY: synth synth-once floorplan place cts grt route route-resume finish eco huf rc-fit congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	$(call fingerprint,$(DPE_RESULTS)/1_synth.odb,1_synth)
 
 floorplan: | $(DPE_RESULTS)/1_synth.odb
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
+	$(call fingerprint,$(DPE_RESULTS)/2_floorplan.odb,2_floorplan)
 
 place: | $(DPE_RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+	$(call fingerprint,$(DPE_RESULTS)/3_place.odb,3_place)
 
 # The tree builder's clusters depend on its thread count, so the stage runs at a fixed count.
 CTS_CORES = 4
@@ -28,6 +40,7 @@ CTS_CORES = 4
 cts: | $(DPE_RESULTS)/3_place.odb
 	$(ORFS) clean_cts
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-cts
+	$(call fingerprint,$(DPE_RESULTS)/4_cts.odb,4_cts)
 
 # Repair on global-route parasitics takes two passes, since the first one's rerouted nets detour
 # again (run signoff-1).
@@ -55,6 +68,7 @@ grt: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_ANTENNA)2
 	$(GRT_REROUTE)2
 	$(GRT_REPAIR_TIMING)3
+	$(call fingerprint,$(DPE_RESULTS)/5_1_grt.odb,5_1_grt)
 
 # The detailed router's result depends on its thread count too.
 ROUTE_CORES = 12
@@ -62,6 +76,7 @@ ROUTE_CORES = 12
 route: | $(DPE_RESULTS)/5_1_grt.odb
 	rm -f $(DPE_RESULTS)/5_2_route.odb $(DPE_RESULTS)/5_3_fillcell.odb $(DPE_RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call fingerprint,$(DPE_RESULTS)/5_route.odb,5_route)
 
 # The detailed router's result is kept as 5_2_route_drt.odb before antenna repair (route_post.tcl).
 # Where a stop ended the stage after that, it is resumed from there.
@@ -69,6 +84,7 @@ route-resume: | $(DPE_RESULTS)/5_2_route_drt.odb
 	rm -f $(DPE_RESULTS)/5_2_route.odb $(DPE_RESULTS)/5_3_fillcell.odb $(DPE_RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call fingerprint,$(DPE_RESULTS)/5_route.odb,5_route)
 
 finish: | $(DPE_RESULTS)/5_route.odb
 	$(ORFS) do-finish
@@ -99,6 +115,16 @@ ECO_ROUTE_PASSES = 12
 ECO_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/eco
 ECO_COPY = 1_2_yosys.v 1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc
 
+# Each pass stops the stage (flow/eco_common.tcl, dpe_eco_gate; flow/eco_finish.tcl) where its
+# router leaves violations, where its result's clock insertion delay or skew at slow is over the
+# tree's budget (2.7 and 0.60 ns) and worse than its input's, and, after the last pass, where the
+# result is over that budget at all or holds a pin within 1% of a slew or capacitance limit. The
+# base's passes repair with the stepping's 1% margin on those limits: with none, a clean rebuild
+# of release 1.0 left 601.3 fF against 600 fF on u_directory/entry_wanted[21]. No final
+# database or GDS is written after a failed pass.
+ECO_LIMITS = DPE_ECO_LIMIT_MARGIN=1
+ECO_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/eco
+
 # The ECO's result is the final layout, which sign-off and the project's checks judge.
 DPE_FINAL = $(ECO_RESULTS)
 
@@ -110,17 +136,22 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
-	$(call eco_pass,eco,5_4_routed.odb,,DPE_ECO_RELEAF=1)
+	$(call eco_pass,eco,5_4_routed.odb,,DPE_ECO_RELEAF=1 $(ECO_LIMITS))
 	$(call eco_keep_pass,eco,pass1)
-	$(call eco_pass,eco,5_4_pass1.odb,)
+	$(call fingerprint,$(ECO_RESULTS)/5_4_pass1.odb,eco_pass1)
+	$(call eco_pass,eco,5_4_pass1.odb,,$(ECO_LIMITS),$(ECO_REPORTS)/pass1/5_4_eco_before_clock.txt)
 	$(call eco_keep_pass,eco,pass2)
-	$(call eco_pass,eco,5_4_pass2.odb,,DPE_ECO_SKEW=1)
+	$(call fingerprint,$(ECO_RESULTS)/5_4_pass2.odb,eco_pass2)
+	$(call eco_pass,eco,5_4_pass2.odb,,DPE_ECO_SKEW=1 $(ECO_LIMITS),$(ECO_REPORTS)/pass2/5_4_eco_before_clock.txt)
 	$(call eco_keep_pass,eco,pass3)
-	$(call eco_pass,eco,5_4_pass3.odb,,DPE_ECO_SKEW=1 DPE_ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN))
+	$(call fingerprint,$(ECO_RESULTS)/5_4_pass3.odb,eco_pass3)
+	$(call eco_pass,eco,5_4_pass3.odb,,DPE_ECO_SKEW=1 DPE_ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) $(ECO_LIMITS),$(ECO_REPORTS)/pass3/5_4_eco_before_clock.txt)
 	$(ORFS) FLOW_VARIANT=eco DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
+	  DPE_ECO_GATE_INPUT=$(ECO_REPORTS)/5_4_eco_before_clock.txt DPE_ECO_GATE_FINAL=1 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(call fingerprint,$(ECO_RESULTS)/6_final.odb,eco_6_final)
 
 # A pass's result kept as 5_4_$(2).odb, with its reports and logs in a folder $(2), before the
 # next pass of flow variant $(1)
@@ -132,12 +163,13 @@ define eco_keep_pass
 endef
 
 # One pass of the ECO in flow variant $(1) on database $(2) with the patch script $(3) and the
-# further variables $(4): the
+# further variables $(4), whose input extraction is gated against the clock file $(5) of the
+# pass before, where given (the result of that pass): the
 # extraction (skipped for a patch), the changes and a first route, further routes each in a
 # session of its own while violations remain, then fill into 5_route.odb.
 define eco_pass
 	$(if $(3),,$(ORFS) FLOW_VARIANT=$(1) DPE_EXTRACT_INPUT=$(2) DPE_EXTRACT_NAME=5_4_eco_before \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before)
+	  DPE_ECO_GATE_INPUT=$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before)
 	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) $(4) \
 	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
@@ -157,6 +189,7 @@ endef
 # pass on its own extraction as for the base, fill and GDS. The patched RTL's synthesis
 # (make huf-synth, eco/eco.mk) lands in the same folder and is kept.
 HUF_RESULTS = $(DPE_WORK)/results/ihp-sg13g2/dpe/huf
+HUF_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/huf
 # The repair pass on the patched layout's own extraction; runs huf-1 and huf-2 were finished
 # without it (HUF_REPAIR=0), for lack of time. Its setup margin is smaller than the base's, since each
 # cell that it changes counts against the ECO limit of 400.
@@ -176,8 +209,13 @@ HUF_REPAIR_TNS = 0
 # leaf and by 0.3 fF on fanout8758 (flow/eco_common.tcl, dpe_clock_guard and dpe_electrical_nets).
 HUF_CLOCK_GUARD = 0.150
 HUF_LIMIT_MARGIN = 1
+# The repair passes keep every base cell outside the stepping's frozen exceptions from the
+# resizer (flow/route_eco.tcl), so that the exceptions hold on any rebuild of the base: the
+# units whose logic the patch changes, and the spare flops that it renames. This expression and
+# [frozen] except in signoff/dpe_huf.toml name the same cells.
+HUF_FROZEN_EXCEPT = ^(u_directory/|g_bank\[[0-9]+\]\.u_bank/|spare_)
 HUF_REPAIR_VARS = DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_CLOCK_GUARD=$(HUF_CLOCK_GUARD) \
-  DPE_ECO_LIMIT_MARGIN=$(HUF_LIMIT_MARGIN)
+  DPE_ECO_LIMIT_MARGIN=$(HUF_LIMIT_MARGIN) DPE_ECO_FROZEN_EXCEPT='$(HUF_FROZEN_EXCEPT)'
 
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
@@ -190,15 +228,20 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_patched.odb,huf_patched))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,$(HUF_REPAIR_VARS) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair1))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,$(HUF_REPAIR_VARS)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_repair1.odb,huf_repair1))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair1/5_4_eco_before_clock.txt))
 	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair2))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,$(HUF_REPAIR_VARS)))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_repair2.odb,huf_repair2))
+	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair2/5_4_eco_before_clock.txt))
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
+	  $(if $(filter 1,$(HUF_REPAIR)),DPE_ECO_GATE_INPUT=$(HUF_REPORTS)/5_4_eco_before_clock.txt) DPE_ECO_GATE_FINAL=1 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) FLOW_VARIANT=huf do-finish
 	$(ORFS) FLOW_VARIANT=huf do-gds
+	$(call fingerprint,$(HUF_RESULTS)/6_final.odb,huf_6_final)
 
 # flow/rc.tcl from the final DEF and the extraction of the last make signoff; RC_RUN names the
 # run in its header. Its inputs change the flow from the clock tree on.
@@ -230,18 +273,22 @@ check-floorplan-fails: | $(DPE_RESULTS)/3_place.odb
 $(DPE_RESULTS)/3_place.odb: | $(DPE_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+	$(call fingerprint,$(DPE_RESULTS)/3_place.odb,3_place)
 
 $(DPE_RESULTS)/1_synth.odb:
 	$(ORFS) synth
+	$(call fingerprint,$(DPE_RESULTS)/1_synth.odb,1_synth)
 
 # The base synthesis unless it is there already
 synth-once: | $(DPE_RESULTS)/1_synth.odb
 
 $(DPE_RESULTS)/2_floorplan.odb: | $(DPE_RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
+	$(call fingerprint,$(DPE_RESULTS)/2_floorplan.odb,2_floorplan)
 
 $(DPE_RESULTS)/4_cts.odb: | $(DPE_RESULTS)/3_place.odb
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-cts
+	$(call fingerprint,$(DPE_RESULTS)/4_cts.odb,4_cts)
 
 $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
@@ -252,9 +299,11 @@ $(DPE_RESULTS)/5_1_grt.odb: | $(DPE_RESULTS)/4_cts.odb
 	$(GRT_ANTENNA)2
 	$(GRT_REROUTE)2
 	$(GRT_REPAIR_TIMING)3
+	$(call fingerprint,$(DPE_RESULTS)/5_1_grt.odb,5_1_grt)
 
 $(DPE_RESULTS)/5_route.odb: | $(DPE_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call fingerprint,$(DPE_RESULTS)/5_route.odb,5_route)
 
 $(DPE_RESULTS)/6_final.gds: | $(DPE_RESULTS)/5_route.odb
 	$(ORFS) do-finish

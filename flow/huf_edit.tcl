@@ -172,7 +172,9 @@ proc huf_search { start scope leaves wanted } {
       }
       lappend next {*}[lmap term [huf_loads $net] { $term getInst }]
     }
-    set insts [lsort -unique $next]
+    # In the order of their names: handles sorted as strings follow memory addresses, which
+    # differ between runs
+    set insts [lmap item [lsort -unique -index 0 [lmap inst $next { list [$inst getName] $inst }]] { lindex $item 1 }]
   }
   error "hit-under-fill patch: no net in [expr {$scope eq "" ? "the top level" : $scope}] from [huf_plain [$start getName]] has the wanted function"
 }

@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
 set patched [expr {[info exists ::env(DPE_ECO_EDIT)] && $::env(DPE_ECO_EDIT) ne ""}]
 if { $patched } {
   source $::env(DPE_ECO_EDIT)
+  # The base's cells, which the repair passes that follow keep in place (DPE_ECO_FROZEN_EXCEPT)
+  set output [open $::env(RESULTS_DIR)/5_4_base_cells.txt w]
+  puts $output [join [lsort [dict keys [dict get $before inst]]] "\n"]
+  close $output
 }
 
 # Early clock leaves trimmed on the extraction's arrivals (dpe_trim_early_leaves), on the base's
@@ -105,6 +109,37 @@ if { [info exists ::env(DPE_ECO_LIMIT_MARGIN)] && $::env(DPE_ECO_LIMIT_MARGIN) n
   set limit_margin $::env(DPE_ECO_LIMIT_MARGIN)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Frozen base cells
+# Where DPE_ECO_FROZEN_EXCEPT gives a regular expression of instance names, every cell of the
+# base (the names that the patch pass wrote) that it does not match is kept from the resizer, so
+# that no base cell outside the stepping's frozen exceptions is resized and then moved by the
+# legalization: on a clean rebuild of release 1.0 the repair passes moved fanout9673,
+# u_fill0.wr_bank[3] and u_host_read._1614_, and the exceptions that one build's legalization had
+# named (fanout8246 and others) matched nothing. New cells, and the base's cells that the
+# expression matches, may still be resized; buffers may still go on any net.
+if { [info exists ::env(DPE_ECO_FROZEN_EXCEPT)] && $::env(DPE_ECO_FROZEN_EXCEPT) ne "" } {
+  set base_file $::env(RESULTS_DIR)/5_4_base_cells.txt
+  if { ![file exists $base_file] } {
+    error "ECO: $base_file, the base's cells, is missing."
+  }
+  set input [open $base_file]
+  set base_cells [split [string trim [read $input]] "\n"]
+  close $input
+  set kept 0
+  foreach name $base_cells {
+    # Matched without the database's escapes of brackets, as sign-off prints the names
+    if { [regexp -- $::env(DPE_ECO_FROZEN_EXCEPT) [string map {\\ ""} $name]] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  utl::info FLW 935 "ECO: $kept base cells outside the frozen exceptions kept from the resizer."
+}
 
 # Slew and capacitance, then setup and hold at both corners. A patched run leaves them to the
 # repair pass that follows it on its own extraction, since its changed nets have no extracted
@@ -205,6 +240,8 @@ foreach {term name} $diodes {
 utl::info FLW 996 "ECO: $dropped diodes removed from nets that the repairs changed."
 
 dpe_legalize $block $before
+# Padding cells of the clock stand beside the leaf that each one delays (dpe_check_padding).
+dpe_check_padding $block eco_trim_*
 
 # Guides
 # The routed database holds the guides of the last detailed route, which follow each net's

@@ -89,6 +89,11 @@ check-cases:
 	  || { echo "check-cases: cannot build the utilization case"; exit 1; }; \
 	$(call expect_failure,layout_rules_utilization,at floorplan is more than 3 points, \
 	  LAYOUT_DATABASE=$(CASES_WORK)/unplaced.odb $(CHECK_OPENROAD) scripts/layout_rules.tcl); \
+	if tclsh tests/cases/eco_gate/bad_results.tcl $(CASES_WORK) > $(CASES_WORK)/eco_gate.log 2>&1; then \
+	  echo "check-cases: eco_gate refuses each bad result: $$(grep -c refused $(CASES_WORK)/eco_gate.log) refusals"; \
+	else \
+	  tail -5 $(CASES_WORK)/eco_gate.log; echo "check-cases: eco_gate did not refuse its bad results"; failed=$$((failed + 1)); \
+	fi; \
 	[ $$failed -eq 0 ] && echo "check-cases: PASS: every check fails on its case for the expected reason" \
 	  || { echo "check-cases: FAIL: $$failed checks did not fail as expected"; exit 1; }
 

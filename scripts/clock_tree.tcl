@@ -29,8 +29,13 @@ if { $spef_folder ne "" } {
 }
 
 # Limits
-set max_insertion 3.0
-set max_skew 0.7
+# The tree's budget (specification, Clock tree), inside the requirements' 3.0 ns of insertion
+# delay and 0.7 ns of skew, so that a rebuild's scatter stays within them: insertion delay at
+# most 2.7 ns and skew at most 0.60 ns at every corner (slow binds), and a clock slew of at most
+# 140 ps at every register clock pin at typical, inside sign-off's 150 ps.
+set max_insertion 2.7
+set max_skew 0.60
+set max_register_slew_typ 0.140
 set max_capture_skew 0.2
 
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -243,7 +248,7 @@ if { $insertion > $max_insertion } {
   miss [format "insertion delay %.3f ns over %.1f ns" $insertion $max_insertion]
 }
 if { $skew > $max_skew } {
-  miss [format "skew %.3f ns over %.1f ns" $skew $max_skew]
+  miss [format "skew %.3f ns over %.2f ns" $skew $max_skew]
 }
 
 # SRAM capture registers
@@ -394,5 +399,34 @@ if { $slew_misses > 10 } {
 }
 report [format "%d clock tree pins, least margin with a slew of %.3f ns against %.3f ns at %s" \
   [llength $tree_pins] $worst_slew $worst_limit [get_full_name $worst_pin]]
+
+# Register clock slew at typical against the tree's budget
+if { $corner eq "typ" } {
+  set worst_register_slew 0.0
+  set worst_register ""
+  set register_misses 0
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst_register_slew } {
+      set worst_register_slew $slew
+      set worst_register $pin
+    }
+    if { $slew > $max_register_slew_typ } {
+      incr register_misses
+      if { $register_misses <= 10 } {
+        miss [format "register clock slew %.3f ns at %s over the budget of %.3f ns" $slew [get_full_name $pin] $max_register_slew_typ]
+      }
+    }
+  }
+  if { $worst_register eq "" } {
+    fail "$mode $corner: no register clock slew read"
+  }
+  if { $register_misses > 10 } {
+    report "[expr {$register_misses - 10}] more register clock pins over the budget"
+    incr over [expr {$register_misses - 10}]
+  }
+  report [format "register clock slew at most %.3f ns (%s), budget %.3f ns" $worst_register_slew \
+    [get_full_name $worst_register] $max_register_slew_typ]
+}
 
 puts "SCENE $over"

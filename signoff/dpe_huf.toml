@@ -30,9 +30,8 @@ extra_rules = false
 [frozen]
 start = "build/dpe/results/ihp-sg13g2/dpe/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*", "fanout8246", "fanout8253", "fanout8272",
-  "fanout9034", "fanout9039", "fanout10605"]
-reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads and renames the spare flops that become the arbiters' turn and refusal flags, and its repair passes' sizing moves six top-level buffers beside their old places"
+except = ["u_directory/*", "g_bank[*].u_bank/*", "spare_*"]
+reason = "hit-under-fill changes the directory's hit condition and each bank arbiter's grant; the ECO removes the directory logic that the new condition leaves without loads (cells that synthesis names, found by their logic cone, so the whole unit is named) and renames the spare flops that become the arbiters' turn and refusal flags; its repair passes may resize only cells of these units, and add cells anywhere, so that no other base cell moves"
 
 # Cells that the ECO adds, moves or resizes, together
 [[goal]]
