@@ -177,6 +177,14 @@ lies below the clock check's latest arrival (2.800 ns); the difference was not
 traced, so the chip should balance to the clock check's figures and take the
 arcs for timing only. ``fw_clk`` has no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
+The figures above are release 1.0's. The tree is being rebuilt to a budget (specification, Clock
+tree): insertion delay at most 2.7 ns and skew at most 0.60 ns at slow. At the clock tree stage,
+on global-route parasitics, the new tree's latest sink lies about 0.3 ns earlier than release
+1.0's on the same placement (run cts-trial-2), so a chip tree balanced to release 1.0's
+``clk`` pin must expect a shorter block insertion delay with release 1.1. Its final figures, from
+sign-off's extraction, replace the table with that release; until then, no chip tree should be
+balanced to the new tree.
+
 Timing views
 ------------
 

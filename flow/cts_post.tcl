@@ -569,12 +569,16 @@ foreach inst [dpe_by_name [$block getInsts]] {
   odb::dbNet_destroy $output
   incr padding_removed
 }
-# The tree builder's dummy loads (clkload*, sg13g2_buf_16 with nothing on their output) balance
+# The tree builder's dummy loads (clkload*, cells with nothing on their output) balance
 # its own estimate of a net's load; on the workload run of a rebuild of release 1.0, 56 of them
 # took 0.96 mW. They go too, and the padding below balances on the global route.
 set dummies_removed 0
 foreach inst [dpe_by_name [$block getInsts]] {
-  if { [string match *clkload* [$inst getName]] && [[$inst findITerm X] getNet] eq "NULL" } {
+  if { ![string match *clkload* [$inst getName]] } {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
     odb::dbInst_destroy $inst
     incr dummies_removed
   }

@@ -10,7 +10,29 @@ that has landed hits while the rest of its line fills) as a functional ECO on th
 
 <img src="runs/route-17.png" alt="Routed layout of dpe, run route-17, with the cells of its ECO marked" width="480">
 
-## Release 1.0
+## Releases
+
+**Release 1.0 does not rebuild from a clean checkout on another machine.** Its `make signoff`,
+run unchanged on a clean clone of 310cbed with `build/` empty on a second machine of the same
+kind, ended in SIGNOFF FAIL on both steppings (below), and its final databases differ from
+release 1.0's. Release 1.0 is signed off only as the databases that run release-1 built on the
+first machine. Release 1.1, which is to rebuild to SIGNOFF PASS twice from clean clones, is not
+built yet; until it is, this README's figures are release 1.0's.
+
+| Release | Commit | Verdicts | Main figures (`dpe` / `dpe_huf`) |
+|---|---|---|---|
+| 1.0 | 4b4c7e8 (tree); 310cbed with its records | run release-1: SIGNOFF PASS on `dpe` (29 checks) and `dpe_huf` (30), `signoff run --release` SIGNOFF PASS on both (30, 31); project checks pass | setup +0.125 / +0.067 ns at slow, hold +0.037 / +0.040 ns at fast, insertion delay 2.800 / 2.836 ns and skew 0.644 / 0.657 ns at slow, clock slew 146.3 / 146.8 ps at typical, power 44.96 / 45.97 mW, 306 ECO cells |
+| 1.0, rebuilt | 310cbed, clean clone on a second machine | SIGNOFF FAIL on `dpe` (25 passed; routing and lvs: one Metal2 short left by the fourth ECO pass; slack: hold -0.366 ns at fast; electrical: 601.3 fF against 600 fF; record) and on `dpe_huf` (28 passed; frozen: three cells moved outside the exceptions; clocks: 168.9 ps at typical; record); project `clock_tree` check failed on both | insertion delay 3.846 / 3.768 ns and skew 1.379 / 1.295 ns at slow; power 62.61 / 63.86 mW, 45.33 mW of it in `dpe`'s clock group, 17.7 mW of that in 2,629 padding buffers of size 16 |
+| 1.1 | not built | | |
+
+Why the builds part, and what was changed, is in `runs/repeat-1.rst`: both rebuilds equal
+release 1.0's synthesis and placement database by database, and part at the clock tree stage,
+where the SRAM capture branches took their attachment nets from a list sorted by memory
+address. That and the tree's fragile padding are fixed in 680a4db (specification, Clock tree),
+each stage now prints a fingerprint of its database (`flow/fingerprint.tcl`,
+`build/dpe/fingerprints.txt`), and the ECO stops on what it cannot fix.
+
+### Release 1.0
 
 **Release 1.0 signs off both steppings, `dpe` and `dpe_huf`.** Its figures come from run
 release-1 (`runs/release-1.rst`): one `make signoff SIGNOFF_ARGS=--record` of both levels on a
@@ -43,7 +65,10 @@ metal fill (see Open items).
 ## Targets
 
 Figures of both steppings are from run release-1 (sign-off's own extraction, and the project's
-checks on each final database with that extraction). No target is missed.
+checks on each final database with that extraction). Release 1.0 misses the power goal that the
+locked limits now set (40 mW), and the clock tree's budget of the specification (Clock tree),
+which is tighter than the requirements' limits so that a rebuild stays inside them; neither was
+a target when release 1.0 was signed off. Both are listed in `signoff/pending` and Open items.
 
 | Target | Specification | `dpe` | `dpe_huf` |
 |---|---|---|---|
@@ -55,9 +80,9 @@ checks on each final database with that extraction). No target is missed.
 | Size | about 32,000 cells | 33,083 logic cells at synthesis (synth-1, LINES = 24); 31,969 logic cells in the final netlist (sign-off) | 32,057 logic cells in the stepping's design (sign-off) |
 | ECO cells added, moved or resized | at most 400 | n/a | 306: 272 added, 14 moved, 20 resized (sign-off frozen check); antenna diodes besides |
 | Utilization at start | 52% | 51.7% at floorplan, 56.6% routed | 56.6% routed |
-| Core-clock insertion delay | at most 3.0 ns | 2.800, 1.816 and 1.294 ns at slow, typical and fast | 2.836, 1.846 and 1.303 ns at slow, typical and fast |
-| Clock skew | within 0.7 ns | 0.644 ns at slow; 0.423 and 0.321 ns at typical and fast; sign-off's port skew 0.284 ns | 0.657 ns at slow; 0.438 and 0.324 ns at typical and fast; sign-off's port skew 0.282 ns |
-| Clock slew | Liberty limits; sign-off's 150 ps | 146.3 ps at typical, none over | 146.8 ps at typical, none over |
+| Core-clock insertion delay | at most 3.0 ns; the tree's budget 2.7 ns at slow | 2.800, 1.816 and 1.294 ns at slow, typical and fast | 2.836, 1.846 and 1.303 ns at slow, typical and fast |
+| Clock skew | within 0.7 ns; the tree's budget 0.60 ns at slow | 0.644 ns at slow; 0.423 and 0.321 ns at typical and fast; sign-off's port skew 0.284 ns | 0.657 ns at slow; 0.438 and 0.324 ns at typical and fast; sign-off's port skew 0.282 ns |
+| Clock slew | Liberty limits; sign-off's 150 ps; the tree's budget 140 ps at every register at typical | 146.3 ps at typical, none over | 146.8 ps at typical, none over |
 | Global route overflow between SRAMs | none | none, and none anywhere | frozen from `dpe`; clock tree, pins and placement outside the patch unchanged (sign-off `frozen`) |
 | Static IR drop | within 3% per rail | 0.18% (0.182%) | 0.19% (0.191%) |
 | Detailed route | no violations | none | none |
@@ -71,7 +96,7 @@ checks on each final database with that extraction). No target is missed.
 | Logic equivalence | proved | final netlist to the synthesized RTL (sign-off `equiv`) | final netlist to the stepping's synthesis (sign-off `equiv`); all 24 gate-level runs pass (sign-off `gatesim`) |
 | Scan flush | every chain | nine chains in 1,388 shifts | nine chains in 1,388 shifts, the turn and refusal flags included |
 | Four-state reset | no control output unknown | 43 outputs known, synthesized and final netlists | 43 outputs known on the final netlist |
-| Power on the workload run | reported | 45.0 mW at typical | 46.0 mW at typical |
+| Power on the workload run | at most 40 mW at typical (locked goal) | 44.96 mW: missed | 45.97 mW: missed |
 
 ## Layout of the repository
 
@@ -117,10 +142,10 @@ run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4
 
 | Target | What it does |
 |---|---|
-| `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass |
-| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves delayed by a buffer (last two passes), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left; then fill and GDS |
+| `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `cts` builds the tree to its budget (specification, Clock tree); `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass. Each stage, and each ECO pass, appends a fingerprint of its database (cells, routed length, hashes of placement and routing) to `build/dpe/fingerprints.txt` |
+| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves that feed no gate or buffer delayed by delay cells beside them (last two passes), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left. A pass stops the stage, with no final database or GDS, where routing violations remain, where its result's insertion delay or skew at slow is over the tree's budget and worse than its input's, and after the last pass where the result is over that budget or holds a pin within 1% of a slew or capacitance limit (repairs use that 1% margin); then fill and GDS |
 | `make huf-src huf-synth` | the stepping's patched sources in `build/huf/src`, and their synthesis (incremental: unchanged modules keep the base's netlist) |
-| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing (renamed spares and clock nets that only cross a new cell keep their wires), then three repair passes, each on the extraction of the one before (repeaters on nets within 1% of a slew or capacitance limit, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), with new routes kept off clock leaves whose register pins reach 150 ps of slew at typical; fill and GDS |
+| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing (renamed spares and clock nets that only cross a new cell keep their wires), then three repair passes, each on the extraction of the one before (repeaters on nets within 1% of a slew or capacitance limit, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), with new routes kept off clock leaves whose register pins reach 150 ps of slew at typical, and every base cell outside the frozen exceptions (the patched units and the spares) kept from the resizer; the same pass gate as `make eco`; fill and GDS |
 | `make signoff` | both levels from whatever is missing: `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`) while `make huf` runs beside them, then `signoff run signoff/dpe_huf.toml` and the checks on its layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make huf-paths` | after `signoff-huf`: the worst setup paths at slow and hold paths at fast through the stepping's changed cells, on sign-off's layout and extraction (`scripts/huf_paths.tcl`; a report, not a check) |
 | `make views` | hand-off views of both steppings into `build/dpe/views` and `build/dpe/views_huf`: GDS, LEF, Liberty at slow, typical and fast (a session each), netlists with and without supplies, SPEF at the three corners, SDC of each mode, and the pin list |
@@ -131,23 +156,30 @@ run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4
 
 ## Open items
 
-Both steppings are signed off (release-1). What the release leaves open:
+Release 1.0 is signed off only as run release-1's databases; it does not rebuild elsewhere
+(Releases). Open, each also in `signoff/pending` where sign-off judges it:
 
-- `drc` runs the kit's main rules only and the extra and density rules are not checked (see
-  Release 1.0). The stricter antenna deck (`make antenna-strict`), which also counts a driver
-  that only a higher metal joins, left 18 markers on route-17's GDS, which release-1 rebuilt
-  from the same database (2 on Metal3, 4 on each of Metal4 to TopMetal2), none beside an SRAM,
-  and 26 on release-1's `dpe_huf` GDS (2 on Metal3, 6 on each of Metal4 to TopMetal2), none
-  beside an SRAM. Sign-off's antenna check on the kit's deck finds no net on either.
-- The clock slew at typical is 146.3 ps on `dpe` and 146.8 ps on `dpe_huf` against sign-off's
-  150 ps, at the same flop (`u_host_read/cur_valid`, on a clock leaf 1 mm from its buffer);
-  route-16 had 122.1 ps. The insertion delay keeps 200 ps of its 3.0 ns limit at slow on `dpe`
-  (2.800 ns) and 164 ps on `dpe_huf` (2.836 ns).
-- The stepping's repair passes keep new routes off clock leaves at or over 150 ps and count a
-  pin as over a slew or capacitance limit from 1% below it (run huf-8). `dpe`'s own ECO passes
-  still take the tool's violators list, which does not show a capacitance less than 1 fF over
-  its limit; release-1's `dpe` passes sign-off's `electrical` with them, but nothing holds a
-  margin there.
+- Release 1.1 is not built: no clean `make signoff` of 680a4db or later has run, so neither
+  stepping is signed off on the new tree, and the second clean run that must match the first
+  within sign-off's record tolerance has not run either.
+- Power: the locked goal is at most 40 mW on the workload run at typical on both steppings.
+  Release 1.0 reads 44.96 and 45.97 mW; a rebuild of it 62.61 and 63.86 mW (`runs/power-1.rst`).
+  The new tree cut the clock group from 33.5 to 25.9 mW at the clock tree stage under OpenSTA's
+  default activity (run cts-trial-2, not sign-off's workload run); no sign-off figure exists for
+  it yet. The data-path and idle-toggling cuts are not started.
+- Clock tree budget (specification, Clock tree): insertion delay 2.7 ns, skew 0.60 ns at slow,
+  140 ps of register clock slew at typical. Release 1.0 is over it (2.800 ns, 0.644 ns,
+  146.3 ps). The new tree meets it at the clock tree stage on global-route parasitics (run
+  cts-trial-2); the final extraction has not been read.
+- The ECO's pass gate (routing leftovers, clock budget, 1% limit rule) and the stepping's frozen
+  exceptions by rule (units and spares only) are in the flow but have not yet run on a full
+  build.
+- `drc` has not run the kit's extra rules on any GDS (release 1.0 ran the main rules only, as
+  sign-off's `--release` does above 10,000 cells); the block holds no metal fill.
+- The stricter antenna deck (`make antenna-strict`), which also counts a driver that only a
+  higher metal joins, left 18 markers on route-17's GDS (2 on Metal3, 4 on each of Metal4 to
+  TopMetal2) and 26 on release-1's `dpe_huf` GDS, none beside an SRAM. Sign-off's antenna check
+  on the kit's deck finds no net on either.
 - The SRAM clock shares its buffer with the capture registers two levels above the leaves, not
   one: at the kit's fanout of 8 one level serves 64 sinks, and a bank has 65.
 - Mutants that survive the bench are each shown in the verification plan to be invisible at the
@@ -155,6 +187,5 @@ Both steppings are signed off (release-1). What the release leaves open:
 - The protocol model of one bank and the RTL's grant check assert that the host read asks
   again for the same bank after a refusal, which the grant copy relies on; the bench cannot
   see the difference at the ports (verification plan).
-- Release-1's clone was moved from 3ebcd64 to 4b4c7e8 while it ran; its results are tied to
-  4b4c7e8's tree by the SHA-1 sums of the final databases, not by a run that stayed at one
-  commit (`runs/release-1.rst`).
+- The integration notes still give release 1.0's insertion delay and skew; the new tree's final
+  figures, which change what the chip's tree must match, come with release 1.1.
