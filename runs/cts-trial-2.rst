@@ -64,11 +64,16 @@ the final extraction, so a window of 0.55 ns at this stage.
        ``u_directory`` at 1.897 ns, short of the window after one round of padding
    * - F
      - E with the padding run again on the new arrivals (up to three rounds) and the builder's
-       dummy loads removed: commit 680a4db
-     - see below
-     -
-     -
-     -
+       485 dummy loads removed: commit 8e3f0ec (680a4db stopped on a dummy load without an X
+       pin)
+     - 2.460
+     - 1.897
+     - 0.563
+     - 263 buf_4, 956 buf_8, 683 buf_16 in the tree; padding 2 delay cells and 32 buffers (12
+       of them the builder's multi-load buffers of size 16, kept); clock group 23.4 mW at
+       typical against 33.5 mW for 310cbed's tree; the second round of padding found nothing
+       it could pad: the six earliest registers (``u_fill1/word``, 1.890 ns) share a node with
+       later ones
 
 Tree D's analysis (the latest path on the global route): port to the first H-tree buffer
 0.53 ns, a padding pair of 0.44 ns (estimated 0.40 ns) ahead of an H-tree buffer that also led
@@ -80,7 +85,23 @@ The input buffers of tree A: the port's driver (sg13g2_buf_8 in the SDC) drives 
 root with a slew of 0.39 ns at its input, the root then sharpens it; two buffers on the way
 give the same arrival at the root's output, since the wire is the same.
 
-Tree F, commit 680a4db
+Tree F, commit 8e3f0ec
 ----------------------
 
-(filled in from this commit's stage log when the run ends)
+Stage log (``4_1_cts.log`` of run route-18, which continues from it)::
+
+   [INFO FLW-0947] 485 dummy loads of the tree builder removed.
+   [INFO FLW-0959] 51 padding buffers of the tree builder removed, latest sink at 2.438 ns, earliest at 1.512 ns.
+   [INFO FLW-0944] Clock buffers sized by load (slew at most 0.100 ns at slow, 0.030 ns more delay):
+                   {level 0 sg13g2_buf_8} 966 {level 0 sg13g2_buf_4} 266 {level 0 sg13g2_buf_16} 6.
+   [INFO FLW-0957] Padding round 1: 6 early branches padded by 2 delay cells and 7 buffers, latest sink at 2.467 ns.
+   [INFO FLW-0957] Padding round 2: 0 early branches padded by 0 delay cells and 0 buffers, latest sink at 2.460 ns.
+   [INFO FLW-0962] Clock sinks on global-route parasitics: latest 2.460 ns, earliest 1.897 ns.
+   [INFO FLW-0954] slow setup: WNS -0.009 ns, TNS -0.02 ns; hold: WNS 0.095 ns, TNS 0.00 ns
+   [INFO FLW-0954] fast setup: WNS 1.207 ns, TNS 0.00 ns; hold: WNS 0.050 ns, TNS 0.00 ns
+
+A separate global route of the stage's database with the typical corner loaded read sinks from
+1.890 to 2.453 ns at slow and the clock group at 23.4 mW at typical (sequential 29.7 mW,
+combinational 22.1 mW, macros 13.3 mW, all with OpenSTA's default activity, not the workload).
+The skew at this stage (0.563 ns) is over the 0.55 ns window by 13 ps and leaves 37 ps of the
+0.60 ns budget for the extraction; the insertion delay leaves 0.24 ns.

@@ -341,6 +341,36 @@ until the layout is extracted.
      - 0 router violations; 0 antenna nets; drc clean (main rules); lvs clean on both; 306 ECO cells
      - 0.874, 0.879
      - release-1.rst
+   * - repeat-1
+     - aa4ac26
+     - clean checkout of 310cbed through the clock tree stage, compared stage by stage with a clean rebuild of 310cbed on a second machine: same databases through placement, parted at the clock tree stage (capture branches ordered by memory address)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - repeat-1.rst
+   * - cts-trial-2
+     - aa4ac26
+     - clock tree stage on repeat-1's placement with six versions of the tree's completion (A to F); F is commit 8e3f0ec's: latest sink 2.460 ns, skew 0.563 ns on global-route parasitics
+     - -0.009 (after the stage's repair)
+     - -0.02
+     - +0.095
+     - n/a
+     - n/a
+     - n/a
+     - cts-trial-2.rst
+   * - power-1
+     - aa4ac26
+     - sign-off's power of a clean rebuild of release 1.0 by group and instance family; the tree's cut judged at the clock tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power-1.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

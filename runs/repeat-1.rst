@@ -111,7 +111,46 @@ Fixes (commit 680a4db)
   routed wire length, and hashes of the placement and routing that do not depend on the order of
   the database's objects or on the file's bytes.
 
-Two builds of 680a4db
+Two builds of 8e3f0ec
 ---------------------
 
-(filled in when the two clean clones' builds end)
+Two clean clones of 8e3f0ec (680a4db with the clock tree stage's fix for dummy loads) in
+different folders, each with ``build/`` empty, ran ``make cts`` side by side (``NUM_CORES`` 8,
+the stage at 4 threads). Their fingerprints (``build/dpe/fingerprints.txt``) are equal at every
+stage, and equal to those of run route-18, which took this build's placement database and ran
+the clock tree stage of the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instances
+     - Nets
+     - Placement hash
+     - Both clones
+   * - 1_synth
+     - 34,144
+     - 35,276
+     - 4f0050800b52f446
+     - equal
+   * - 2_floorplan
+     - 38,791
+     - 39,733
+     - 126660f39976c0ae
+     - equal
+   * - 3_place
+     - 44,535
+     - 45,509
+     - 07294e4c14cc5fbb
+     - equal (and equal to this run's build of 310cbed)
+   * - 4_cts
+     - 47,208
+     - 48,182
+     - 6331bf50633aede0
+     - equal; the databases' SHA-1 too (0c68c4159a25607d7309), also route-18's
+
+Not shown yet: two builds on different machines after the fix, and builds past the clock tree
+stage. The global route, the detailed router and the ECO's router run at pinned thread counts
+(4, 12 and 12), and release 1.0's two builds on one machine gave equal databases through the
+ECO; the fingerprints of a later release build will show whether that holds on another
+machine.
