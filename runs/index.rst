@@ -458,3 +458,8 @@ CI itself on commit 4b4c7e8, the scripts of release-1, passed in 15 minutes (908
 ci-13 is the same sequence on a clean clone of commit 9bf0e3a, release 1.0's tree with its
 records and the ``huf-paths`` target, run as CI runs it (``env -i``, an empty ``HOME``) on an
 otherwise idle machine. It passed all eight steps in 14 minutes (850 s).
+
+ci-14 is the same sequence on a clean clone of commit 8e3f0ec, with the fingerprint of each
+stage, the tree to its budget and the ECO's pass gate, run as CI runs it (``env -i``, an empty
+``HOME``) beside run route-18's detailed route (12 threads) and two clean clones' global routes.
+It passed all eight steps in 29 minutes (1,717 s).

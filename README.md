@@ -135,8 +135,9 @@ check and its failing case, the four-state reset check, the scan flush and the l
 minutes on a nearly idle machine, within the 20 that CI aims at. Run ci-11 (c986ecd) passed all
 eight in 39 minutes at low priority beside two layout runs and a sign-off that held the machine,
 run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4c7e8 in
-15 minutes (908 s), and run ci-13 on 9bf0e3a, this release's tree with its records, in
-14 minutes.
+15 minutes (908 s), run ci-13 on 9bf0e3a, release 1.0's tree with its records, in
+14 minutes, and run ci-14 on 8e3f0ec, with stage fingerprints, in 29 minutes beside a detailed
+route and two global routes that held the machine.
 
 ## Make targets
 
