@@ -2,7 +2,7 @@
 # Usage: FINGERPRINT_DB=DB.odb [FINGERPRINT_STAGE=NAME] openroad -no_init -exit flow/fingerprint.tcl
 # Prints one line (FLW 931): instances, standard cells, nets, routed wire length, the SHA-1 of
 # the placement (each instance's name, cell, place, orientation and status, sorted by name) and
-# the SHA-1 of the routing (each routed net's name, wire length, element count and bounding box,
+# the SHA-1 of the routing (each routed net's name, wire length and count of wire elements,
 # sorted by name; "unrouted" where no net has a wire). The hashes do not depend on the order in
 # which the database holds its objects, nor on the file's bytes. Exits 1 on a missing database.
 package require sha1
@@ -37,11 +37,9 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" } {
     continue
   }
-  set box [$wire getBBox]
-  set bbox [expr {$box eq "NULL" ? "none" : [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
-  set net_length [$wire getLength]
+  set net_length [$wire length]
   incr length $net_length
-  lappend routes [list [$net getName] $net_length [$wire count] $bbox]
+  lappend routes [list [$net getName] $net_length [$wire count]]
 }
 set placement [sha1::sha1 -hex [join [lsort -index 0 $places] "\n"]]
 set routing [expr {[llength $routes] ? [sha1::sha1 -hex [join [lsort -index 0 $routes] "\n"]] : "unrouted"}]
