@@ -7,11 +7,11 @@ DPE_REPORTS = $(DPE_WORK)/reports/ihp-sg13g2/dpe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(DPE_WORK) NUM_CORES=$(NUM_CORES)
 
-# Fingerprint of a stage's database (flow/fingerprint.tcl): cells, routed wire length and hashes
+# Fingerprint of a stage's database (flow/fingerprint.py): cells, routed wire length and hashes
 # of the placement and the routing, into the stage's log folder and build/dpe/fingerprints.txt,
 # so that two builds can be compared stage by stage. $(1) is the database, $(2) the stage's name.
 define fingerprint
-	FINGERPRINT_DB=$(1) FINGERPRINT_STAGE=$(2) openroad -no_init -exit $(CURDIR)/flow/fingerprint.tcl \
+	FINGERPRINT_DB=$(1) FINGERPRINT_STAGE=$(2) openroad -python -no_splash $(CURDIR)/flow/fingerprint.py \
 	  > $(DPE_WORK)/fingerprint_$(2).log 2>&1 || { cat $(DPE_WORK)/fingerprint_$(2).log; exit 1; }
 	grep 'FLW-0931' $(DPE_WORK)/fingerprint_$(2).log | tee -a $(DPE_WORK)/fingerprints.txt
 endef

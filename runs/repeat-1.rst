@@ -107,7 +107,7 @@ Fixes (commit 680a4db)
   padding goes, leaves are sized by load, and padding goes top-down, never on the latest path;
   the ECO pads only leaves that feed no gate or buffer, with delay cells, beside the leaf.
 - Each stage target and each ECO pass prints a fingerprint of its database into its log and
-  ``build/dpe/fingerprints.txt`` (``flow/fingerprint.tcl``): instances, standard cells, nets,
+  ``build/dpe/fingerprints.txt`` (``flow/fingerprint.py``): instances, standard cells, nets,
   routed wire length, and hashes of the placement and routing that do not depend on the order of
   the database's objects or on the file's bytes.
 
@@ -131,22 +131,22 @@ the clock tree stage of the same commit:
    * - 1_synth
      - 34,144
      - 35,276
-     - 4f0050800b52f446
+     - 1b4a02b9c16d86a9
      - equal
    * - 2_floorplan
      - 38,791
      - 39,733
-     - 126660f39976c0ae
+     - f119ac75bad0d6f9
      - equal
    * - 3_place
      - 44,535
      - 45,509
-     - 07294e4c14cc5fbb
+     - a89bcc82b88161ea
      - equal (and equal to this run's build of 310cbed)
    * - 4_cts
      - 47,208
      - 48,182
-     - 6331bf50633aede0
+     - 48c0d9969d40913c
      - equal; the databases' SHA-1 too (0c68c4159a25607d7309), also route-18's
 
 Not shown yet: two builds on different machines after the fix, and builds past the clock tree

@@ -29,7 +29,7 @@ Why the builds part, and what was changed, is in `runs/repeat-1.rst`: both rebui
 release 1.0's synthesis and placement database by database, and part at the clock tree stage,
 where the SRAM capture branches took their attachment nets from a list sorted by memory
 address. That and the tree's fragile padding are fixed in 680a4db (specification, Clock tree),
-each stage now prints a fingerprint of its database (`flow/fingerprint.tcl`,
+each stage now prints a fingerprint of its database (`flow/fingerprint.py`,
 `build/dpe/fingerprints.txt`), and the ECO stops on what it cannot fix.
 
 ### Release 1.0
