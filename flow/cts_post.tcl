@@ -427,6 +427,94 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "$returned clock buffers moved out of round trips across bank rows."
 detailed_placement
 
+# Clock wires across two bank rows
+# A clock wire whose driver and loads lie two bands apart crosses two bank rows through a
+# vertical channel, over 1 mm, and the global route underestimates it: on run route-18 the wire
+# from delaybuf_38_clk in the middle band to clkbuf_leaf_6_clk in the north band took 0.70 ns
+# at slow on the routed extraction, 0.3 ns more than at this stage, and set the latest sink of
+# the tree (u_host_wr_skid's gated branch, 2.638 ns). Such loads get a sg13g2_buf_16 in each
+# band between, at the channel nearest their centroid, so that each wire crosses one row.
+set channels {}
+set row_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match *g_bank* [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend row_boxes [list [$box yMin] [$box yMax]]
+    lappend channels [list [$box xMin] [$box xMax]]
+  }
+}
+set row_boxes [lsort -integer -index 0 -unique $row_boxes]
+set columns [lsort -integer -index 0 -unique $channels]
+set channel_xs {}
+for { set i 1 } { $i < [llength $columns] } { incr i } {
+  lappend channel_xs [expr {([lindex $columns [expr {$i - 1}] 1] + [lindex $columns $i 0]) / 2}]
+}
+proc band_middle { band rows } {
+  # Band b lies between bank row b-1 and bank row b (rows from the south)
+  return [expr {([lindex $rows [expr {$band - 1}] 1] + [lindex $rows $band 0]) / 2}]
+}
+set crossings 0
+set crossing_number 0
+clock_route_open
+foreach net [dpe_by_name [$block getNets]] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver eq "" } {
+    continue
+  }
+  set home [band_of $driver]
+  set far [dict create]
+  foreach pin [$net getITerms] {
+    if { [$pin getIoType] eq "INPUT" } {
+      set band [band_of $pin]
+      if { abs($band - $home) >= 2 } {
+        dict lappend far $band $pin
+      }
+    }
+  }
+  dict for {band pins} $far {
+    set load_x 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr load_x $x
+    }
+    set load_x [expr {$load_x / [llength $pins]}]
+    set channel_x [lindex $channel_xs 0]
+    foreach candidate $channel_xs {
+      if { abs($candidate - $load_x) < abs($channel_x - $load_x) } {
+        set channel_x $candidate
+      }
+    }
+    foreach pin $pins {
+      $pin disconnect
+    }
+    set step [expr {$band > $home ? 1 : -1}]
+    set feed $net
+    set last ""
+    for { set between [expr {$home + $step}] } { $between != $band } { incr between $step } {
+      set name clock_crossing_[incr crossing_number]
+      set repeater [odb::dbInst_create $block $buffer $name]
+      $repeater setLocation $channel_x [band_middle [expr {max($between, 1)}] $row_boxes]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block $name]
+      $feed setSigType CLOCK
+      [$repeater findITerm X] connect $feed
+    }
+    foreach pin $pins {
+      $pin connect $feed
+    }
+    incr crossings
+    utl::info FLW 948 [format "%s: %d loads %d bands away behind %d repeaters at x = %.0f um." \
+      [$net getName] [llength $pins] [expr {abs($band - $home)}] [expr {abs($band - $home) - 1}] \
+      [expr {$channel_x / 1000.0}]]
+  }
+}
+utl::info FLW 949 "$crossings clock wires across two or more bank rows repeated."
+detailed_placement
+
 # Long wires on late paths
 # Where the H-tree crosses a bank row, a branch buffer sits at the far end of a wire of up to
 # 0.8 mm and its registers arrive last. On the path to each register within 0.1 ns of the
