@@ -371,6 +371,26 @@ until the layout is extracted.
      - n/a
      - n/a
      - power-1.rst
+   * - route-18
+     - aa4ac26
+     - repeat-1's placement, clock tree F (8e3f0ec), global and detailed route, ECO (34bb122): the ECO's first pass stopped on DRT-0222 (a branch net whose register it moved); routed base sinks 1.863 to 2.638 ns, skew 0.775 ns at slow on the ECO's extraction
+     - -0.156 (ECO's extraction, routed base)
+     - -0.569
+     - +0.019
+     - 0 (global route)
+     - 0 router violations (base); ECO stopped
+     - n/a
+     - route-18.rst
+   * - route-19
+     - aa4ac26
+     - repeat-1's placement, clock tree of afbb11e (two-row crossings repeated), global and detailed route; routed extraction: sinks 1.929 to 2.930 ns, skew 1.001 ns at slow, worse than route-18; taken out (90d040b)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router violations
+     - n/a
+     - route-19.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
