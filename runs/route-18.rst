@@ -39,9 +39,8 @@ Against the clock tree stage's global route, the routed extraction moved the 5,5
 band, across two bank rows through the west channel: 0.70 ns of wire at slow (1.327 to
 2.023 ns). The six earliest registers (``u_fill1/word``, 1.863 ns) were already early at the
 clock tree stage, where they share a node with later sinks and the padding cannot reach them.
-Hence commit 5d4f553 puts a repeater in each band that such a wire crosses (FLW-0948): on the
-same placement its clock tree stage repeats five wires and reads sinks from 1.907 to 2.483 ns
-on the global route (run route-19, routing).
+Commit afbb11e then put a repeater in each band that such a wire crosses (FLW-0948); on the
+same placement it made the routed tree worse (run route-19), and 90d040b took it out again.
 
 ECO
 ---

@@ -171,10 +171,17 @@ Release 1.0 is signed off only as run release-1's databases; it does not rebuild
 - Clock tree budget (specification, Clock tree): insertion delay 2.7 ns, skew 0.60 ns at slow,
   140 ps of register clock slew at typical. Release 1.0 is over it (2.800 ns, 0.644 ns,
   146.3 ps). The new tree meets it at the clock tree stage on global-route parasitics (run
-  cts-trial-2); the final extraction has not been read.
-- The ECO's pass gate (routing leftovers, clock budget, 1% limit rule) and the stepping's frozen
-  exceptions by rule (units and spares only) are in the flow but have not yet run on a full
-  build.
+  cts-trial-2: 1.890 to 2.453 ns) but not once routed: before the ECO, run route-18 reads
+  1.863 to 2.638 ns at slow, a skew of 0.775 ns, set by one gated branch (``u_host_wr_skid``)
+  behind a wire across two bank rows, 0.3 ns slower routed than its global route. Repeating
+  such wires (run route-19) made it worse (2.930 ns, 1.001 ns) and was taken out. No final
+  extraction of the new tree exists.
+- The ECO on route-18's routed base stopped in its first pass with DRT-0222 (no guide at the
+  driver of an H-tree branch net from which the pass had moved a register); not traced, so the
+  ECO has not run to the end on the new tree.
+- The ECO's pass gate (routing leftovers, clock budget, 1% limit rule) is in the flow and its
+  verdicts are tested on bad results (`make check-cases`), but no pass has yet reached it on a
+  full build; the stepping's frozen exceptions by rule (units and spares only) have not run.
 - `drc` has not run the kit's extra rules on any GDS (release 1.0 ran the main rules only, as
   sign-off's `--release` does above 10,000 cells); the block holds no metal fill.
 - The stricter antenna deck (`make antenna-strict`), which also counts a driver that only a
