@@ -134,10 +134,14 @@ Cuts, in order
         - 14.8
         - 2.900
         - 1.198 (before padding)
-      * - cts-trial-2 tree C: builder padding out, leaves sized, top-down padding
+      * - cts-trial-2 tree E: builder padding out, leaves sized, top-down padding
         - 25.9
         - 2.517
         - 0.620
+      * - cts-trial-2 tree F (commit 8e3f0ec): as E, dummy loads out, padding repeated
+        - 23.4
+        - 2.453
+        - 0.563
 
    The sized trees' skew before padding is what the padding then takes up. Sizing the level
    above the leaves saves another 4 mW but added 0.23 ns at the latest sink of tree C's
@@ -150,7 +154,7 @@ Cuts, in order
 What is open
 ------------
 
-- No final layout with the new tree has been through sign-off's power check yet; the 40 mW goal
-  is judged only there, on both steppings.
+- No final layout with the new tree has been through sign-off's power check yet (run route-18's
+  ECO stopped); the 40 mW goal is judged only there, on both steppings.
 - The before-and-after at sign-off for the tree cut, and the later cuts, are to be added to this
   record from those runs.
