@@ -144,8 +144,8 @@ Cuts, in order
         - 0.563
 
    The sized trees' skew before padding is what the padding then takes up. Sizing the level
-   above the leaves saves another 4 mW but added 0.23 ns at the latest sink of tree C's
-   predecessor (run cts-trial-2), and every level sized broke the insertion budget, so only
+   above the leaves saves another 4 mW but added 0.23 ns at the latest sink of tree D
+   (run cts-trial-2), and every level sized broke the insertion budget, so only
    the leaves are sized.
 
 2. Data-path buffers and sizes that slack does not need, and idle toggling: not started. The
