@@ -156,5 +156,9 @@ What is open
 
 - No final layout with the new tree has been through sign-off's power check yet (run route-18's
   ECO stopped); the 40 mW goal is judged only there, on both steppings.
+- Sign-off's power check on run route-18's routed base without the ECO (``-D variant=base``,
+  ``--only``, not a sign-off): 36.41 mW at typical on the workload run: clock 19.14 mW (45.33 on
+  the clean rebuild of release 1.0), sequential 12.03, combinational 4.40, macros 0.84. The cut
+  of the tree alone takes the base under the goal, before the ECO's additions.
 - The before-and-after at sign-off for the tree cut, and the later cuts, are to be added to this
   record from those runs.

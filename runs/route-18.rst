@@ -59,10 +59,26 @@ Metal2 (``dpe_pins_covered``); why the detailed router found no guide at the bra
 output was not traced. The stage stopped with no routed database, as it should on a failure,
 and the ECO has not been run again: no final database, GDS or sign-off of this tree exists.
 
-Afterwards ``make finish`` wrote the routed base's own final database (no ECO) for a partial
-sign-off of its power and clocks (``signoff run signoff/dpe.toml -D variant=base --only
-power,clocks,slack,electrical,goals,parasitics``); it had not ended when this record was
-written.
+Afterwards ``make finish`` wrote the routed base's own final database (no ECO), and sign-off
+ran on it in part (``signoff run signoff/dpe.toml -D variant=base --only
+power,clocks,slack,electrical,goals,parasitics``, 6 cores)::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        41 of 42 items passed  (setup -0.156 ns at slow, 8 endpoints)
+   OPEN  electrical   11 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  goals        1 of 4 items passed    (the others need figures of checks not run)
+   figures: power_mw=36.412 ... clock_power_mw=19.141 sequential_power_mw=12.031
+            combinational_power_mw=4.399 macro_power_mw=0.841 clock_slew_ps=101.723
+            clock_skew_ns=0.738 port_skew_ns=0.372
+
+This is not a sign-off of a final layout: the ECO's repairs (repeaters, sizes, hold buffers and
+padding) are missing, and setup and the limits are open. But it is sign-off's own workload power
+of the new tree on a routed layout: 36.41 mW, under the goal of 40 mW, with the clock group at
+19.14 mW against 45.33 mW on the clean rebuild of release 1.0 (sequential, combinational and
+macro power within 0.1 mW of that rebuild's). The clock slew at typical is 101.7 ps (budget
+140 ps).
 
 What this run shows
 -------------------
@@ -74,3 +90,4 @@ What this run shows
   by one gated branch behind a two-row crossing; repeating such crossings made it worse (run
   route-19).
 - The ECO's DRT-0222 on a branch net whose register moved is open.
+- Power: 36.41 mW on the routed base without the ECO (sign-off's power check), under 40 mW.

@@ -165,9 +165,11 @@ Release 1.0 is signed off only as run release-1's databases; it does not rebuild
   within sign-off's record tolerance has not run either.
 - Power: the locked goal is at most 40 mW on the workload run at typical on both steppings.
   Release 1.0 reads 44.96 and 45.97 mW; a rebuild of it 62.61 and 63.86 mW (`runs/power-1.rst`).
-  The new tree cut the clock group from 33.5 to 25.9 mW at the clock tree stage under OpenSTA's
-  default activity (run cts-trial-2, not sign-off's workload run); no sign-off figure exists for
-  it yet. The data-path and idle-toggling cuts are not started.
+  The new tree cut the clock group from 33.5 to 23.4 mW at the clock tree stage under OpenSTA's
+  default activity (run cts-trial-2), and sign-off's power check on run route-18's routed base,
+  before the ECO and not a sign-off, read 36.41 mW (clock group 19.14 mW). No final layout of
+  the new tree has been through sign-off, on either stepping. The data-path and idle-toggling
+  cuts are not started.
 - Clock tree budget (specification, Clock tree): insertion delay 2.7 ns, skew 0.60 ns at slow,
   140 ps of register clock slew at typical. Release 1.0 is over it (2.800 ns, 0.644 ns,
   146.3 ps). The new tree meets it at the clock tree stage on global-route parasitics (run
