@@ -8,6 +8,9 @@ of commit 8e3f0ec (the tree of run cts-trial-2, tree F), with the ECO of 34bb122
 the detailed router and the ECO's router at 12. It is a trial of the tree to its budget, not a
 release build: it did not start from an empty ``build/``.
 
+Layout of the routed base before the ECO (``runs/route-18.png``, from ``make finish``'s GDS by
+``flow/layout_picture.py``, no cells marked).
+
 Stages
 ------
 
