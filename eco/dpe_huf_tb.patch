@@ -109,7 +109,7 @@
        inject_stray(0, entry, 2, FLASH_BEATS, 1);
        inject_stray(1, entry, 0, FLASH_BEATS, 2);
        quiesce(1);
-@@ -2163,6 +2167,197 @@
+@@ -2174,6 +2178,197 @@
      check_registers();
    endtask
  
@@ -307,7 +307,7 @@
    // Run control
  
    // Neighbour and traffic settings as at the start of a run
-@@ -2183,6 +2378,8 @@
+@@ -2194,6 +2389,8 @@
      rd_hold = 0;
      fill_pause = 0;
      hold_line.delete();
@@ -316,7 +316,7 @@
      force_stream.delete();
      duplicate_next_fill = 0;
      stray_next_partial = 0;
-@@ -2223,6 +2420,11 @@
+@@ -2234,6 +2431,11 @@
        "depth_one": return 36000;
        "round_robin": return 50000;
        "write_hits": return 50000;
@@ -328,7 +328,7 @@
        default: return 10000;
      endcase
    endfunction
-@@ -2247,6 +2449,11 @@
+@@ -2258,6 +2460,11 @@
        "depth_one": test_depth_one();
        "round_robin": test_round_robin();
        "write_hits": test_write_hits();

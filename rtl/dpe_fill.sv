@@ -2,6 +2,8 @@
 // Beats leave the edge skid buffer into a write request register, which holds each word until its
 // bank grants it. A beat is written only when its entry is FILLING and its sector still wanted,
 // otherwise it is dropped and counted. The last word of a sector reports the sector as landed.
+// The word count moves on the beats of a sector under way only, so a stray run of any length,
+// with or without fill_last, leaves the next sector's words where they belong.
 
 module dpe_fill #(
   parameter int INDEX = 0,
@@ -73,11 +75,13 @@ module dpe_fill #(
   assign beat_ready   = request_free | beat_stray;
   assign beat_take    = beat_valid & beat_ready;
 
-  // word within the sector, counted over every beat taken
+  // word within the sector: a sector starts with a wanted beat and ends with fill_last, so a stray
+  // beat at word 0 leaves the count alone, and the stray tail of a sector that the other stream
+  // landed first still counts up to its last beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= 6'd0;
-    end else if (beat_take) begin
+    end else if (beat_take & (beat_wanted | (word != 6'd0))) begin
       word <= beat_last ? 6'd0 : word + 6'd1;
     end
   end

@@ -438,6 +438,12 @@ package dpe_ref_pkg;
     fill_jobs.push_back(job);
   endfunction
 
+  // A stray run of the first beats of a sector, which ends without fill_last
+  function automatic void inject_stray_run(int stream, int entry, int sector, int beats, int salt);
+    inject_stray(stream, entry, sector, beats, salt);
+    fill_jobs[$].first_word = 0;
+  endfunction
+
   // Register accesses on the firmware clock
   class register_access;
     bit write;

@@ -781,6 +781,17 @@ module dpe_tb;
     execute(t);
     check_registers();
 
+    step("a stray run without fill_last, then a requested sector on the same stream");
+    quiesce();
+    line = fresh_line();
+    force_stream[line] = 0;
+    beats = fill_beats_seen[0];
+    inject_stray_run(0, LINES - 1, 1, 17, 5);
+    `WAIT_UNTIL(fill_beats_seen[0] == beats + 17, 2000, "stray run on fill0");
+    read_task(free_task(), {line, 2'b00}, 4);
+    force_stream.delete(line);
+    check_registers();
+
     step("prefetch off: one line at a time, and misses counted");
     write_register(ADDR_CONFIG, 32'h0);
     read_register(ADDR_MISS_COUNT, misses);
