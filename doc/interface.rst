@@ -58,9 +58,14 @@ and ``ready_map`` output is defined from the start of a reset.
 A firmware reset alone resets only the register port's half of the crossing.
 The core keeps running, and configuration, counters, tasks and traffic are not
 changed. An access that the core had already started completes inside the
-core (a write takes effect), but its acknowledge is lost. The first access
-after ``fw_rst_n`` rises is accepted normally, but its ``reg_ack`` can come
-later than usual while the core side finishes the old access.
+core (a write takes effect), but its acknowledge is lost.
+
+Whether or not the core is in reset, the register port starts an access, or
+refuses it with ``reg_err``, from the fifth rising edge of ``fw_clk`` after
+``fw_rst_n`` rises, and judges it by whether the core is then in reset. An
+access held on ``reg_req`` through the reset is started or refused at that
+edge. When the core is running, its ``reg_ack`` can come later than usual
+while the core side finishes the old access.
 
 In ``test_mode`` both synchronizers are bypassed and the reset ports act
 directly, so that the tester controls the resets.
@@ -284,27 +289,34 @@ wraps past block 0xFFFFFFFF.
 Ready map and task execution
 ----------------------------
 
-A queued write task is ready one to four cycles after its descriptor is
+A queued write task is ready one to nine cycles after its descriptor is
 accepted. A queued read task is ready once its first sector can be served from
 the buffer, that is when the line holding ``start`` is CLEAN, STAGED or
 DRAINING with that sector valid. From then until the task is executed, the
-line is pinned and cannot be evicted. At most ``LINES``-2 lines are pinned by
-tasks that are not executing, so a task can be queued and stay not ready while
-the buffer holds the lines of others.
+line is pinned and cannot be evicted. A line is pinned for a read task that is
+not executing only while fewer than ``LINES``-2 lines are pinned in all, even
+when the line is pinned already for another task. A read task can therefore
+stay not ready with its first sector in the buffer.
 
 The host executes one task at a time. ``host_cmd_ready`` is high when no task
 is executing and the block is out of reset, and low from the accepted command
 until the executing task completes. A command is rejected when its task is not
-ready or ``host_cmd_write`` does not match the task's direction. A rejected
-command is accepted at the handshake, dropped and counted in ``CMD_REJECTS``,
-and ``host_cmd_ready`` is high again on the next cycle. For an accepted
-command the task's ready-map bit falls on the next edge.
+ready or ``host_cmd_write`` does not match the task's direction. A command is
+judged by the ready map of the cycle after its handshake, so a command whose
+handshake is at the edge at which its task's bit rises is accepted if its
+direction matches. A rejected command is accepted at the handshake, dropped
+and counted in ``CMD_REJECTS``, and ``host_cmd_ready`` is high again on the
+next cycle. For an accepted command the task's ready-map bit falls on the next
+edge.
 
 A read task streams ``count`` sectors on ``host_rd``, 128 beats a sector in
 block order, with ``host_rd_last`` on beat 127 of each. It completes on the
 handshake of its last beat. A write task takes ``count`` sectors on
 ``host_wr``, 128 beats each, and completes when the last word has been written
 into the buffer. Once a task completes, its task number can be queued again.
+Completion is seen at the ports as the edge at which ``host_cmd_ready`` rises.
+A descriptor for that task number whose handshake is at that edge or later is
+queued, and one whose handshake comes earlier can be queued or rejected.
 
 For a read whose first sector is in the buffer, with no other port using its
 bank and the host ready, the first ``host_rd`` handshake comes 7 cycles after
@@ -315,9 +327,10 @@ sector that is not yet in the buffer is waited for. ``host_rd_valid`` stays low
 while the engine waits, and the stream continues with no gap in the data order.
 
 A write sector is accepted at one beat a cycle while its line is in the buffer
-and is neither FILLING nor DRAINING. A write to a line that is not in the
-buffer takes a free or clean line, and ``host_wr_ready`` stays low while no
-line can be taken or the line is FILLING or DRAINING.
+and is neither FILLING nor DRAINING, and no fill writes into its bank. A write
+to a line that is not in the buffer takes a free or clean line, and
+``host_wr_ready`` stays low while no line can be taken or the line is FILLING
+or DRAINING.
 
 Die requests
 ------------
@@ -365,18 +378,20 @@ after a program returns the programmed data.
 Fill streams
 ------------
 
-The flash manager returns each requested sector as 64 consecutive beats on one
-fill stream, with ``fill_line`` and ``fill_sector`` constant over the sector
-and ``fill_last`` on beat 63. Sectors of one line can come on either stream in
-any order, and the two streams can run at once. ``fill1_ready`` can fall for a
-cycle after ``fill1`` loses its bank to ``fill0``, since ``fill0`` always wins
-a bank that both address. Both are low during reset. A sector becomes valid in the buffer when its last beat
-has been written. A line leaves FILLING for CLEAN when every sector in its mask
-has landed.
+The flash manager returns each requested sector as 64 beats on one fill
+stream, with no beat of another sector between them (``fill_valid`` can be low
+between beats). ``fill_line`` and ``fill_sector`` are constant over the sector
+and ``fill_last`` is high on beat 63. Sectors of one line can come on either
+stream in any order, and the two streams can run at once. ``fill1_ready`` can
+fall for a cycle after ``fill1`` loses its bank to ``fill0``, since ``fill0``
+always wins a bank that both address. Both are low during reset. A sector
+becomes valid in the buffer when its last beat has been written. A line leaves
+FILLING for CLEAN when every sector in its mask has landed.
 
 A beat whose entry is not FILLING, or whose sector was not requested or is
 already valid, is accepted, dropped and counted in ``STRAY_FILL_BEATS``. It
-never changes the buffer.
+never changes the buffer. Stray beats need not come in whole sectors, and a
+stray run of any length leaves the next sector on the stream as it is.
 
 Drain streams
 -------------
@@ -398,17 +413,19 @@ The register port uses a four-phase handshake on ``fw_clk``. The CPU raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all
 four until ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata``
 and ``reg_err``, and holds them until ``reg_req`` falls. The block then lowers
-``reg_ack``, and the next access may start once ``reg_ack`` is low. Without a
-reset, ``reg_ack`` rises within 12 ``fw_clk`` cycles of ``reg_req``.
+``reg_ack`` at the next rising edge of ``fw_clk``, and the next access may
+start once ``reg_ack`` is low. Without a reset, ``reg_ack`` rises within 12
+``fw_clk`` cycles of ``reg_req``.
 
 While the core is in reset, or when a core reset begins during an access, the
-access completes within 4 ``fw_clk`` cycles with ``reg_err`` high. A read then
-returns 0 and a write is dropped. An access whose acknowledge was already on
-its way back when the core reset began (within about two ``fw_clk`` cycles of
-``reg_ack``) can instead complete normally, so either outcome is correct in
-that window. An access to an address that is not in the map, or a write to
-a read-only register, completes with ``reg_err`` high, reads returning 0 and
-writes doing nothing.
+access completes within 4 ``fw_clk`` cycles with ``reg_err`` high. For an
+access offered before the fifth rising edge of ``fw_clk`` after ``fw_rst_n``
+rises, the 4 cycles count from that edge. A read then returns 0 and a write is
+dropped. An access whose acknowledge was already on its way back when the core
+reset began (within about two ``fw_clk`` cycles of ``reg_ack``) can instead
+complete normally, so either outcome is correct in that window. An access to
+an address that is not in the map, or a write to a read-only register,
+completes with ``reg_err`` high, reads returning 0 and writes doing nothing.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +444,9 @@ writes doing nothing.
      - ``CONFIG``
      - RW
      - 0x0000000A
-     - Bits 2:0 prefetch depth (lines read ahead of the executing task's
-       current line, 0 to 7), bit 3 prefetch enable. Other bits read 0.
+     - Bits 2:0 prefetch depth (lines read ahead of the line that the host
+       read engine looks up next, 0 to 7), bit 3 prefetch enable. Other bits
+       read 0.
    * - 0x08
      - ``STATUS``
      - RO
@@ -495,10 +513,19 @@ writes doing nothing.
 Counters are 32 bits and wrap. A counter that counts two events in one cycle
 (two fill streams) adds both. A register read returns the value after every
 event up to the core cycle in which the access is performed.
+``STRAY_FILL_BEATS`` and ``WRITE_LAST_ERRORS`` count a beat when the block
+takes it from its two-entry edge buffer. That can be some cycles after the
+beat's handshake, while the beats ahead of it wait for their bank.
+
 Each queued read task has its first line read, which is what makes it ready.
-The executing read task has its current line read, and with prefetch enabled
-also up to ``depth`` lines beyond it. With prefetch disabled, or a depth of 0,
-the executing task's lines are read one at a time as the host reaches them.
+For the executing read task, the line that the host read engine looks up next
+is read, and with prefetch enabled also up to ``depth`` lines beyond it. The
+engine looks up each sector while the sector before it streams, and it moves
+to the next line once the lookup of the current line's last sector has hit.
+With prefetch disabled, or a depth of 0, each line is therefore read once the
+lookup of the last sector of the line before it has hit. For a task that reads
+whole lines, that is about when the host starts on sector 2 of the line
+before.
 
 Where requests meet
 -------------------
@@ -531,6 +558,8 @@ Where requests meet
    * - A fill and a host read in one bank
      - The fill write wins, and the host read waits for a cycle in which the
        bank has no fill write.
+   * - A fill and a host write in one bank
+     - The fill write wins, and ``host_wr_ready`` can fall while it writes.
    * - Two fill streams in one bank
      - ``fill0`` wins, and ``fill1_ready`` is low in that cycle.
    * - A drain read and a host read in one bank
@@ -579,9 +608,10 @@ the ready map and in three registers.
    * - A fill and a host read in one bank
      - the fill wins
      - they take turns (below)
-   * - ``fill0_ready``
-     - high whenever the block is out of reset
-     - can also fall for a cycle after ``fill0`` loses its bank to a host read
+   * - ``fill0_ready``, ``fill1_ready``
+     - ``fill0_ready`` is high whenever the block is out of reset, and
+       ``fill1_ready`` falls only after ``fill1`` loses its bank to ``fill0``
+     - either can also fall for a cycle after losing its bank to a host read
    * - ``HIT_COUNT``, ``MISS_COUNT``
      - a lookup of a FILLING line misses
      - a lookup of a landed sector of a FILLING line hits

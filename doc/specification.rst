@@ -223,7 +223,10 @@ A firmware reset alone clears only ``dpe_reg_port``. ``x_req`` falls at once.
 If the core had already seen the request, it performs the access (a write takes
 effect) and lowers ``x_ack`` when it sees ``x_req`` low. The core's
 configuration, counters and traffic are untouched, because none of them lives
-on ``fw_clk``.
+on ``fw_clk``. Once its reset synchronizer has released, the firmware half
+waits two more edges before it takes an access, because its synchronizers of
+``x_ack`` and the core reset hold nothing valid until then, and a zero there
+would fail the access as if the core were in reset.
 
 Both resets together clear both halves, and they can be released in either
 order.
@@ -562,9 +565,17 @@ round-robin order, and serves the executing read task first whenever that task
 has work. A queued task fetches while ``lines_fetched`` is below
 min(``depth`` + 1, lines of the task), with promise pins. The executing task
 fetches while ``lines_fetched`` is below min(``k`` + 1 + ``depth``, lines of
-the task), where ``k`` is the index of the line the host is in, with plain
-pins. With prefetch disabled the depth counts as 0, so a queued task fetches
-only its first line and the executing task only the line the host is in.
+the task), with plain pins. Here ``k`` is the index within the task of the
+line of the host read engine's next lookup, which moves to the next line once
+the lookup of the current line's last sector has hit. With prefetch disabled
+the depth counts as 0, so a queued task fetches only its first line and the
+executing task only the line of the next lookup.
+
+The host read engine looks up each sector while the one before it streams, so
+with a depth of 0 the next line is fetched about when the host starts on
+sector 2 of the current one. It cannot wait for the host to enter the line,
+because the engine looks up sector 0 of a line only once the line is pinned
+for it.
 
 A queued read task becomes ready when its first line is pinned for it and a
 prefetch lookup finds that line CLEAN, STAGED or DRAINING with the task's first

@@ -564,6 +564,14 @@ The bench does not wrap a counter past 2^32, keeps ``test_mode`` and
 ``scan_en`` at 0, and cannot see whether a ready output depends on a valid
 input within a cycle.
 
+The ``ready_map`` check of a write task is tighter than the interface. The
+bench fails a write task that is not ready within 4 cycles of its descriptor,
+while the interface allows up to 9 (Interface, Ready map and task execution):
+the task SRAM serves host commands, prefetch reads and write-backs ahead of
+descriptor writes. No run of the bench has offered that traffic, so it has not
+failed, but a legal delay of 5 to 9 cycles would fail it. The bench is locked
+and is not changed here.
+
 Sign-off's mutant check (``signoff run signoff/dpe.toml --only mutants``) left
 six survivors on the runs before ``round_robin`` and ``write_hits`` were added.
 Two of them looked visible at the ports and got those tests. The round-robin
