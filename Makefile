@@ -56,6 +56,7 @@ signoff-huf: | $(HUF_RESULTS)/6_final.gds
 	signoff run signoff/dpe_huf.toml -j $(SIGNOFF_CORES) --out build/signoff/dpe_huf $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks DPE_FINAL=$(HUF_RESULTS) \
 	  SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/dpe_huf/parasitics CHECKS_WORK=$(CURDIR)/build/checks/huf || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires || status=1; \
 	exit $$status
 
 # Worst paths through the stepping's changed logic, setup at slow and hold at fast, on the

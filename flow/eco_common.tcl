@@ -93,6 +93,24 @@ proc dpe_nets_through { boxes label } {
 
 # Nets whose kept wires cross a new, resized or moved cell on Metal1 or Metal2 are routed again
 # too, so that the cell's pins can be reached
+# The stepping's passes keep the base's clock tree whole, wires included (DPE_ECO_CLOCK_FROZEN):
+# no clock net is routed again, and new wires go round the clock wires.
+proc dpe_clock_frozen {} {
+  return [expr {[info exists ::env(DPE_ECO_CLOCK_FROZEN)] && $::env(DPE_ECO_CLOCK_FROZEN) eq "1"}]
+}
+
+# Clock nets among a dictionary of net names
+proc dpe_clock_nets { block names } {
+  set clocks {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      lappend clocks $name
+    }
+  }
+  return $clocks
+}
+
 proc dpe_add_covering { block before after touched_name label } {
   upvar 1 $touched_name touched
   set boxes {}
@@ -104,14 +122,23 @@ proc dpe_add_covering { block before after touched_name label } {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] Metal1,Metal2]
   }
   set added 0
+  set kept 0
   foreach name [dpe_nets_through $boxes $label] {
     set net [$block findNet $name]
-    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name] } {
-      dict set touched $name 1
-      incr added
+    if { $net eq "NULL" || [$net isSpecial] || [dict exists $touched $name] } {
+      continue
     }
+    if { [dpe_clock_frozen] && [$net getSigType] eq "CLOCK" } {
+      incr kept
+      continue
+    }
+    dict set touched $name 1
+    incr added
   }
   utl::info FLW 987 "ECO: $added more nets cross the [llength $boxes] new or changed cells."
+  if { [dpe_clock_frozen] } {
+    utl::info FLW 973 "ECO: $kept clock nets that cross new or changed cells keep their wires."
+  }
 }
 
 # Guides of every net, or of the nets named in a dictionary, a line each: net, layer, via layer

@@ -21,6 +21,15 @@ if { $count > 0 } {
       dict set again $name 1
     }
   }
+  # The stepping's frozen clock nets keep their wires, and the other nets in each violation go
+  # round them.
+  if { [dpe_clock_frozen] } {
+    set clocks [dpe_clock_nets $block [dict keys $again]]
+    foreach name $clocks {
+      dict unset again $name
+    }
+    utl::info FLW 934 "ECO round $round: [llength $clocks] clock nets in or through violations keep their wires."
+  }
   utl::info FLW 986 "ECO round $round: $count violations left, [dict size $again] nets routed again."
 } else {
   # Antennas of the rerouted nets
@@ -29,6 +38,10 @@ if { $count > 0 } {
   # the gates that the diodes sit beside.
   set again [dpe_repair_antennas $block]
   utl::info FLW 990 "ECO round $round: antenna diodes on [dict size $again] nets, routed again."
+  if { [dpe_clock_frozen] && [llength [dpe_clock_nets $block [dict keys $again]]] } {
+    utl::error FLW 941 "ECO round $round: antenna diodes on clock nets of the frozen tree:\
+      [dpe_clock_nets $block [dict keys $again]]"
+  }
 }
 
 # Nets left without wires, and nets without saved guides, which a global route gives guides to

@@ -162,6 +162,11 @@ define eco_keep_pass
 	mv $(DPE_WORK)/logs/ihp-sg13g2/dpe/$(1)/5_4_* $(DPE_WORK)/logs/ihp-sg13g2/dpe/$(1)/$(2)/
 endef
 
+# The stepping's passes, patch and repairs, keep the base's clock tree with its wires: no clock
+# net is routed again, and the cells on clock nets keep their size (flow/eco_common.tcl,
+# dpe_clock_frozen).
+eco_frozen = $(if $(filter huf,$(1)),DPE_ECO_CLOCK_FROZEN=1)
+
 # One pass of the ECO in flow variant $(1) on database $(2) with the patch script $(3) and the
 # further variables $(4), whose input extraction is gated against the clock file $(5) of the
 # pass before, where given (the result of that pass): the
@@ -170,7 +175,7 @@ endef
 define eco_pass
 	$(if $(3),,$(ORFS) FLOW_VARIANT=$(1) DPE_EXTRACT_INPUT=$(2) DPE_EXTRACT_NAME=5_4_eco_before \
 	  DPE_ECO_GATE_INPUT=$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before)
-	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) $(4) \
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_INPUT=$(2) DPE_ECO_EDIT=$(3) $(4) $(call eco_frozen,$(1)) \
 	  DPE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	round=1; \
@@ -178,7 +183,7 @@ define eco_pass
 	  || [ "$$(cat $(DPE_WORK)/reports/ihp-sg13g2/dpe/$(1)/5_4_eco_$${round}_antennas.txt)" != 0 ]; } \
 	  && [ $$round -lt $(ECO_ROUTE_ROUNDS) ]; do \
 	  round=$$((round + 1)); \
-	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) DPE_ECO_ROUND=$$round \
+	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) DPE_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) DPE_ECO_ROUND=$$round $(call eco_frozen,$(1)) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_round$$round || exit 1; \
 	done; \
 	$(ORFS) FLOW_VARIANT=$(1) DPE_ECO_ROUND=$$round run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish
@@ -217,6 +222,11 @@ HUF_FROZEN_EXCEPT = ^(u_directory/|g_bank\[[0-9]+\]\.u_bank/|spare_)
 HUF_REPAIR_VARS = DPE_ECO_SETUP_MARGIN=$(HUF_SETUP_MARGIN) DPE_ECO_CLOCK_GUARD=$(HUF_CLOCK_GUARD) \
   DPE_ECO_LIMIT_MARGIN=$(HUF_LIMIT_MARGIN) DPE_ECO_FROZEN_EXCEPT='$(HUF_FROZEN_EXCEPT)'
 
+# The stepping's routed result is checked against the base's clock wires before its fill and GDS
+# (scripts/clock_wires.py): sign-off's frozen check compares the tree's cells, places and
+# sinks, not its wires.
+CLOCK_WIRES = timeout 1800 openroad -python -no_splash -exit $(CURDIR)/scripts/clock_wires.py
+
 $(HUF_RESULTS)/6_final.gds: | $(DPE_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory huf
 
@@ -239,6 +249,8 @@ huf: | $(DPE_FINAL)/6_final.gds
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  $(if $(filter 1,$(HUF_REPAIR)),DPE_ECO_GATE_INPUT=$(HUF_REPORTS)/5_4_eco_before_clock.txt) DPE_ECO_GATE_FINAL=1 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	BEFORE=$(DPE_FINAL)/6_final.odb AFTER=$(HUF_RESULTS)/5_route.odb $(CLOCK_WIRES) > $(HUF_REPORTS)/clock_wires.txt 2>&1 \
+	  || { tail -20 $(HUF_REPORTS)/clock_wires.txt; exit 1; }
 	$(ORFS) FLOW_VARIANT=huf do-finish
 	$(ORFS) FLOW_VARIANT=huf do-gds
 	$(call fingerprint,$(HUF_RESULTS)/6_final.odb,huf_6_final)

@@ -808,33 +808,6 @@ foreach gate $group_gates {
   huf_put $gate [huf_pin_points $gate input]
 }
 
-# The clock tree keeps the base's wires too. The ECO routes again every net whose wires cross a
-# new cell on Metal1 or Metal2 (dpe_add_covering, eco_common.tcl), so that the cell's pins can be
-# reached; for this pass a clock net is left out of that and keeps its wires, and the router
-# reaches the new pins around them. A clock net routed again for a new cell beside it no longer
-# follows the tree that the base balanced: on route-17's database the leaf of bank 3's refusal
-# flop, which also reaches u_host_read/cur_valid 1 mm from its buffer, went from 146 to 160 ps of
-# slew at typical on the ECO's extraction, against sign-off's 150 ps. A clock net whose pins
-# changed, or that the router finds in a violation, is still routed again.
-rename dpe_add_covering huf_add_covering_all
-proc dpe_add_covering { block before after touched_name label } {
-  upvar 1 $touched_name touched
-  set covering $touched
-  huf_add_covering_all $block $before $after covering $label
-  set kept 0
-  dict for {name -} $covering {
-    if { [dict exists $touched $name] } {
-      continue
-    }
-    if { [[$block findNet $name] getSigType] eq "CLOCK" } {
-      incr kept
-    } else {
-      dict set touched $name 1
-    }
-  }
-  utl::info FLW 973 "Hit-under-fill patch: $kept clock nets that cross new cells keep their wires."
-}
-
 utl::info FLW 970 "Hit-under-fill patch: $::huf_added cells added, $::huf_renamed spare flops renamed,\
   $::huf_spares spare gates taken, $::huf_tied pins tied, $::huf_removed cells removed;\
   [expr {$::huf_added + $::huf_renamed}] cells count against the ECO limit."

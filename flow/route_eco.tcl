@@ -141,6 +141,28 @@ if { [info exists ::env(DPE_ECO_FROZEN_EXCEPT)] && $::env(DPE_ECO_FROZEN_EXCEPT)
   utl::info FLW 935 "ECO: $kept base cells outside the frozen exceptions kept from the resizer."
 }
 
+# Cells on the frozen clock tree
+# The stepping's passes keep every cell with a pin on a clock net from the resizer: a register or
+# clock buffer of another size has its pins elsewhere, and its clock net would have to be routed
+# again.
+if { [dpe_clock_frozen] } {
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        $inst setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+  }
+  utl::info FLW 932 "ECO: $kept cells on clock nets kept from the resizer, so that the clock tree keeps its wires."
+}
+
 # Slew and capacitance, then setup and hold at both corners. A patched run leaves them to the
 # repair pass that follows it on its own extraction, since its changed nets have no extracted
 # wires. Buffers stay, since a removed one would take its routed nets with it and count against
@@ -265,12 +287,32 @@ foreach name $open_nets {
   dict set touched $name 1
   dict set new_guides $name 1
 }
+if { [dpe_clock_frozen] } {
+  set clocks [dpe_clock_nets $block [dict keys $touched]]
+  if { [llength $clocks] } {
+    utl::error FLW 933 "ECO: [llength $clocks] clock nets of the frozen tree changed: [lrange $clocks 0 9]"
+  }
+}
+# A net that lost a pin takes new guides as well. Its old guides still lead to the pin that has
+# gone, and the detailed router prunes that branch: on run route-18 the H-tree branch net from
+# which the first pass moved u_drain1/done_valid to a nearer leaf kept guides that covered every
+# pin left, and the router stopped with DRT-0222 (its driver's pin visited by no guide).
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     continue
   }
-  if { ![dict exists $old_guides $name] || ![dpe_pins_covered $net [dict get $old_guides $name]] } {
+  set lost 0
+  if { [dict exists $before net $name] } {
+    set pins [dict get $after net $name]
+    foreach pin [dict get $before net $name] {
+      if { $pin ni $pins } {
+        set lost 1
+        break
+      }
+    }
+  }
+  if { $lost || ![dict exists $old_guides $name] || ![dpe_pins_covered $net [dict get $old_guides $name]] } {
     dict set new_guides $name 1
   }
 }

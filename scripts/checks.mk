@@ -11,7 +11,7 @@ SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/dpe/parasitics
 # First database of a list that exists, in the final layout's folder and then in the flow's, or nothing
 latest = $(firstword $(wildcard $(addprefix $(DPE_FINAL)/,$(1)) $(addprefix $(DPE_RESULTS)/,$(1))))
 
-.PHONY: checks check-reset check-scan check-clock clock-estimate check-layout check-cases antenna-strict
+.PHONY: check-clock-wires checks check-reset check-scan check-clock clock-estimate check-layout check-cases antenna-strict
 
 checks: check-reset check-scan check-clock check-layout
 
@@ -38,6 +38,10 @@ check-clock:
 
 clock-estimate: | $(DPE_RESULTS)/4_cts.odb
 	-CLOCK_DATABASE=$(DPE_RESULTS)/4_cts.odb $(CHECK_OPENROAD) scripts/clock_tree.tcl
+
+# Every clock net of the stepping's final layout keeps the base's wire
+check-clock-wires:
+	BEFORE=$(ECO_RESULTS)/6_final.odb AFTER=$(HUF_RESULTS)/6_final.odb $(CLOCK_WIRES)
 
 # Utilization and top-metal rules at floorplan and on the latest placed or routed database
 check-layout:
@@ -89,6 +93,11 @@ check-cases:
 	  || { echo "check-cases: cannot build the utilization case"; exit 1; }; \
 	$(call expect_failure,layout_rules_utilization,at floorplan is more than 3 points, \
 	  LAYOUT_DATABASE=$(CASES_WORK)/unplaced.odb $(CHECK_OPENROAD) scripts/layout_rules.tcl); \
+	CASE_DATABASE=$(CASES_WORK)/late_register.odb CASE_OUT=$(CASES_WORK) \
+	  openroad -python -no_splash -exit $(CASES)/clock_wires/build_databases.py > $(CASES_WORK)/clock_wires_build.log 2>&1 \
+	  || { echo "check-cases: cannot build the clock_wires case"; exit 1; }; \
+	$(call expect_failure,clock_wires,1 clock nets differ, \
+	  BEFORE=$(CASES_WORK)/clock_wires_base.odb AFTER=$(CASES_WORK)/clock_wires_moved.odb $(CLOCK_WIRES)); \
 	if tclsh tests/cases/eco_gate/bad_results.tcl $(CASES_WORK) > $(CASES_WORK)/eco_gate.log 2>&1; then \
 	  echo "check-cases: eco_gate refuses each bad result: $$(grep -c refused $(CASES_WORK)/eco_gate.log) refusals"; \
 	else \
