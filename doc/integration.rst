@@ -384,7 +384,9 @@ Second stepping
 ``dpe_huf`` is built from the base revision's routed database. Its outline,
 pins, macros and clock tree are those of ``dpe``, and its sign-off
 configuration ``signoff/dpe_huf.toml`` checks that they are unchanged
-(``[frozen]``) and that the ECO adds, moves or resizes at most 400 cells. The
+(``[frozen]``, which compares the tree's cells, places and sinks) and that the
+ECO adds, moves or resizes at most 400 cells. The tree's wires are compared
+net by net by the project's own check (``make check-clock-wires``). The
 chip can therefore swap the views of one stepping for the other without
 changing its floorplan, power grid or clock tree, but it must take every view
 of the stepping it builds, since the netlist, Liberty, SPEF and GDS differ.
@@ -424,11 +426,17 @@ huf-8) differ where the chip reads them:
      - 45.97 mW
 
 Both steppings are signed off in release 1.0, the second built by the ECO
-script on the base layout that the release hands off. Its clock tree, pins and
-placement outside the patch are the base's (sign-off's frozen check), so its
-insertion delay and skew differ from the base's only by the load of its new
-flops on the existing leaves and the coupling of its new wires, within the same
-limits. The chip's own
+script on the base layout that the release hands off. Its pins, clock tree
+cells and placement outside the patch are the base's (sign-off's frozen
+check). Its new flops are spare flops of the base, which are on the clock tree
+from the start, so the clock load does not change. Release 1.0's stepping did
+route 17 of the base's 2,174 clock nets again (run huf-8), and those wires and
+the coupling of its new signal wires moved its insertion delay and skew by the
+amounts in the table, within the same limits. The stepping's ECO now keeps
+every clock net's wires, and ``make check-clock-wires`` fails a layout in
+which any clock net differs from the base's, so in later builds the two
+steppings' trees differ only by the coupling of the new signal wires. The
+chip's own
 clock tree targets the limits of the specification, which both meet. Earlier
 builds of the stepping (runs huf-6 on route-16 and huf-7 on route-17) are not
 handed off.

@@ -1188,3 +1188,10 @@ the base and leaves the select's cells untouched. One new dependency crosses
 the floorplan: the ahead flags go from the bank channels to the grant copy,
 straight from flops. The cells of the grant copy and of the ``ID`` step lie
 outside the directory and the arbiters, so the ECO touches them too.
+
+The ECO keeps the base's clock tree whole, wires included. The new flops are
+spare flops, which are on the tree from the start, so no clock net gains or
+loses a load. Through the patch and every repair pass each clock net keeps its
+wires, the cells on clock nets keep their size, and new signal wires go round
+the clock wires. A pass that would change a clock net stops, and the routed
+result is compared with the base's clock wires before fill.
