@@ -97,8 +97,11 @@ finish: | $(DPE_RESULTS)/5_route.odb
 # routed, so each further pass repairs on the extraction of the one before (after one pass,
 # setup -0.094 ns and 34 slew misses at slow at sign-off on run route-12; after two, -0.018 ns
 # and one slew miss on run route-13). The first pass also moves registers that lie far from
-# their clock leaf onto nearer leaves, and the last two delay early clock leaves on the
-# extraction (flow/eco_common.tcl): route-13's skew read 0.704 ns against 0.7 ns at slow. The
+# their clock leaf onto nearer leaves, and every pass delays early clock leaves on the
+# extraction (flow/eco_common.tcl). Delaying them from the first pass on keeps each pass's
+# skew from rising above its input's: on run route-20 the routed base read 0.651 ns, over the
+# budget, and the first pass, which then delayed none, gave 0.658 ns, and the gate stopped the
+# stage. The
 # last pass mends what the routes of the one before left, with a small setup margin, so that it
 # changes few cells: on route-15 a pass that sized two gates and added one hold buffer left
 # 6 pins over the slew limit on a net that its routes had moved.
@@ -136,10 +139,10 @@ eco: | $(DPE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(DPE_RESULTS)/,$(ECO_COPY)) $(ECO_RESULTS)/
 	cp $(DPE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb
-	$(call eco_pass,eco,5_4_routed.odb,,DPE_ECO_RELEAF=1 $(ECO_LIMITS))
+	$(call eco_pass,eco,5_4_routed.odb,,DPE_ECO_RELEAF=1 DPE_ECO_SKEW=1 $(ECO_LIMITS))
 	$(call eco_keep_pass,eco,pass1)
 	$(call fingerprint,$(ECO_RESULTS)/5_4_pass1.odb,eco_pass1)
-	$(call eco_pass,eco,5_4_pass1.odb,,$(ECO_LIMITS),$(ECO_REPORTS)/pass1/5_4_eco_before_clock.txt)
+	$(call eco_pass,eco,5_4_pass1.odb,,DPE_ECO_SKEW=1 $(ECO_LIMITS),$(ECO_REPORTS)/pass1/5_4_eco_before_clock.txt)
 	$(call eco_keep_pass,eco,pass2)
 	$(call fingerprint,$(ECO_RESULTS)/5_4_pass2.odb,eco_pass2)
 	$(call eco_pass,eco,5_4_pass2.odb,,DPE_ECO_SKEW=1 $(ECO_LIMITS),$(ECO_REPORTS)/pass2/5_4_eco_before_clock.txt)

@@ -73,8 +73,8 @@ if { $patched } {
   close $output
 }
 
-# Early clock leaves trimmed on the extraction's arrivals (dpe_trim_early_leaves), on the base's
-# last pass only, so that the repairs that follow see the new clock arrivals
+# Early clock leaves trimmed on the extraction's arrivals (dpe_trim_early_leaves), in the base's
+# passes, before the repairs, so that these see the new clock arrivals
 if { [info exists ::env(DPE_ECO_SKEW)] && $::env(DPE_ECO_SKEW) } {
   dpe_trim_early_leaves $block $::env(RESULTS_DIR)/5_4_eco_before_leaves.txt
 }

@@ -144,7 +144,7 @@ route and two global routes that held the machine.
 | Target | What it does |
 |---|---|
 | `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `cts` builds the tree to its budget (specification, Clock tree); `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass. Each stage, and each ECO pass, appends a fingerprint of its database (cells, routed length, hashes of placement and routing) to `build/dpe/fingerprints.txt` |
-| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves that feed no gate or buffer delayed by delay cells beside them (last two passes), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left. A pass stops the stage, with no final database or GDS, where routing violations remain, where its result's insertion delay or skew at slow is over the tree's budget and worse than its input's, and after the last pass where the result is over that budget or holds a pin within 1% of a slew or capacitance limit (repairs use that 1% margin); then fill and GDS |
+| `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves that feed no gate or buffer delayed by delay cells beside them (every pass), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left. A pass stops the stage, with no final database or GDS, where routing violations remain, where its result's insertion delay or skew at slow is over the tree's budget and worse than its input's, and after the last pass where the result is over that budget or holds a pin within 1% of a slew or capacitance limit (repairs use that 1% margin); then fill and GDS |
 | `make huf-src huf-synth` | the stepping's patched sources in `build/huf/src`, and their synthesis (incremental: unchanged modules keep the base's netlist) |
 | `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing (renamed spares keep their wires), then three repair passes, each on the extraction of the one before (repeaters on nets within 1% of a slew or capacitance limit, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), with new routes kept off clock leaves whose register pins reach 150 ps of slew at typical, and every base cell outside the frozen exceptions (the patched units and the spares) kept from the resizer; through the patch and every repair pass each clock net keeps the base's wires and each cell on a clock net its size, and the routed result must match the base's clock wires net by net (`scripts/clock_wires.py`, which sign-off's `frozen` check does not measure) before fill; the same pass gate as `make eco`; fill and GDS |
 | `make signoff` | both levels from whatever is missing: `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`) while `make huf` runs beside them, then `signoff run signoff/dpe_huf.toml` and the checks on its layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
