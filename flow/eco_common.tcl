@@ -640,12 +640,19 @@ proc dpe_trim_early_leaves { block file {window 0.55} } {
     if { $feeds_tree } {
       continue
     }
-    set wanted [expr {min($latest - $window - $earliest, $latest - $last)}]
-    if { $wanted < $buffer_step } {
+    # The delay is rounded up to the buffer step, so that the leaf ends inside the window, and
+    # kept below the latest sink: rounded down, leaves up to one step outside the window were
+    # left as they were (run route-20's first pass: sinks at 1.840 ns against 2.477 ns).
+    set wanted [expr {$latest - $window - $earliest}]
+    if { $wanted <= 0 } {
       continue
     }
-    set count_delay [expr {int($wanted / $delay_step)}]
-    set count_buffer [expr {int(($wanted - $count_delay * $delay_step) / $buffer_step)}]
+    set steps [expr {min(int(ceil($wanted / $buffer_step)), int(($latest - $last) / $buffer_step))}]
+    if { $steps < 1 } {
+      continue
+    }
+    set count_delay [expr {int($steps * $buffer_step / $delay_step + 1e-6)}]
+    set count_buffer [expr {$steps - int(round($count_delay * $delay_step / $buffer_step))}]
     set cells [concat [lrepeat $count_buffer $buffer_cell] [lrepeat $count_delay $delay_cell]]
     foreach master $cells {
       set input [$leaf findITerm A]
