@@ -483,3 +483,8 @@ ci-14 is the same sequence on a clean clone of commit 8e3f0ec, with the fingerpr
 stage, the tree to its budget and the ECO's pass gate, run as CI runs it (``env -i``, an empty
 ``HOME``) beside run route-18's detailed route (12 threads) and two clean clones' global routes.
 It passed all eight steps in 29 minutes (1,717 s).
+
+ci-16 is the same sequence on a clean clone of commit 8f02d6a, with the fill engine's word count
+kept off stray beats, the locked bench's new ports step and the stepping's frozen clock wires,
+run as CI runs it (``env -i``, an empty ``HOME``) beside run route-20's ECO (12 threads). It
+passed all eight steps in 19 minutes (1,144 s).

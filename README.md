@@ -137,7 +137,8 @@ eight in 39 minutes at low priority beside two layout runs and a sign-off that h
 run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4c7e8 in
 15 minutes (908 s), run ci-13 on 9bf0e3a, release 1.0's tree with its records, in
 14 minutes, and run ci-14 on 8e3f0ec, with stage fingerprints, in 29 minutes beside a detailed
-route and two global routes that held the machine.
+route and two global routes that held the machine, and run ci-16 on 8f02d6a, with the fill
+engine's repair and the stepping's frozen clock wires, in 19 minutes beside an ECO run.
 
 ## Make targets
 
