@@ -342,7 +342,7 @@ proc dpe_clock_root { net } {
 # were the latest of the tree (2.885 ns at slow) and set a skew of 0.704 ns against 0.7. Each
 # register that lies over MIN_DISTANCE um from its leaf buffer moves to the nearest leaf net of
 # the same logical clock (same gate or port, through buffers only) whose buffer lies within half
-# that distance and which drives fewer than MAX_LOADS pins. An SRAM's capture leaf from
+# that distance, or at least 100 um nearer, and which drives fewer than MAX_LOADS pins. An SRAM's capture leaf from
 # flow/cts_post.tcl may take one too: on route-12 it was the only leaf with room within reach of
 # g_bank[6].u_bank/issued_tag[1]. Returns the nets whose pins changed.
 proc dpe_releaf_strays { block {min_distance 150} {max_loads 8} } {
@@ -385,8 +385,11 @@ proc dpe_releaf_strays { block {min_distance 150} {max_loads 8} } {
       if { $distance <= $min_distance } {
         continue
       }
+      # A leaf within half the distance, or at least 100 um nearer: on run route-20
+      # u_drain0/done_valid stayed 325 um from its leaf (1.09 mm of routed wire, 164 ps of clock
+      # slew at typical at sign-off), since the nearest leaf with room lay 167 um away.
       set best ""
-      set best_distance [expr {$distance / 2}]
+      set best_distance [expr {max($distance / 2, $distance - 100)}]
       foreach other $leaves {
         lassign $other other_net other_root ox oy
         if { $other_root ne $root || $other_net eq $net || [dict get $loads [$other_net getName]] >= $max_loads } {
