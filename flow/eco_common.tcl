@@ -58,7 +58,82 @@ proc dpe_touched { block before after } {
 
 # Legalize new and resized cells only: the others are locked around it, so that their wires
 # stay valid.
+# Hard placement blockages over the Metal1 and Metal2 wires and vias of every clock net near the
+# given boxes (dbu), so that a new cell is not legalized where a frozen clock wire covers its pin
+# access: in the stepping's patch pass on run route-20, with the clock wires kept, 18 Metal2
+# shorts between clock wires and the pins of new cells stayed through the routing rounds.
+proc dpe_clock_wire_blockages { block boxes {reach 20} } {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int($reach * $units)}]
+  set bloat [expr {int(0.3 * $units)}]
+  set areas [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
+  }]
+  set blockages {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set last {}
+    set shapes {}
+    while { 1 } {
+      set op [$decoder next]
+      if { $op == $odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if { [llength $last] && $layer in {Metal1 Metal2} } {
+          lappend shapes [concat $last $point]
+        }
+        set last $point
+      } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
+        if { [llength $last] && $layer in {Metal1 Metal2 Metal3} } {
+          lappend shapes [concat $last $last]
+        }
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape ax ay bx by
+      set x1 [expr {min($ax, $bx) - $bloat}]
+      set y1 [expr {min($ay, $by) - $bloat}]
+      set x2 [expr {max($ax, $bx) + $bloat}]
+      set y2 [expr {max($ay, $by) + $bloat}]
+      foreach area $areas {
+        lassign $area ux1 uy1 ux2 uy2
+        if { $x1 < $ux2 && $x2 > $ux1 && $y1 < $uy2 && $y2 > $uy1 } {
+          lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+          break
+        }
+      }
+    }
+  }
+  return $blockages
+}
+
 proc dpe_legalize { block before } {
+  # The stepping's frozen clock wires close the sites under them to the cells that move
+  set blockages {}
+  if { [dpe_clock_frozen] } {
+    set boxes {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $before inst $name] || [lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName] } {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set blockages [dpe_clock_wire_blockages $block $boxes]
+    utl::info FLW 904 "ECO: [llength $blockages] placement blockages over clock wires near [llength $boxes] cells to legalize."
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -71,6 +146,9 @@ proc dpe_legalize { block before } {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
   }
   check_placement -verbose
 }
