@@ -25,44 +25,12 @@ def load(path):
     return chip.getBlock()
 
 
-def name_of(obj):
-    return obj.getName() if obj is not None else "-"
-
-
 def elements(net):
+    """The wire's encoding, opcode and datum of each entry: equal exactly when the wires are."""
     wire = net.getWire() if net is not None else None
     if wire is None:
         return None
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    items = []
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            items.append(f"{op} {name_of(decoder.getLayer())} {decoder.getWireType()}")
-        elif op == odb.dbWireDecoder.POINT:
-            items.append(f"{op} {decoder.getPoint()}")
-        elif op == odb.dbWireDecoder.POINT_EXT:
-            items.append(f"{op} {decoder.getPoint_ext()}")
-        elif op == odb.dbWireDecoder.VIA:
-            items.append(f"{op} {name_of(decoder.getVia())}")
-        elif op == odb.dbWireDecoder.TECH_VIA:
-            items.append(f"{op} {name_of(decoder.getTechVia())}")
-        elif op == odb.dbWireDecoder.RECT:
-            items.append(f"{op} {decoder.getRect()}")
-        elif op == odb.dbWireDecoder.ITERM:
-            term = decoder.getITerm()
-            items.append(f"{op} {name_of(term.getInst())}/{name_of(term.getMTerm())}")
-        elif op == odb.dbWireDecoder.BTERM:
-            items.append(f"{op} {name_of(decoder.getBTerm())}")
-        elif op == odb.dbWireDecoder.RULE:
-            items.append(f"{op} {name_of(decoder.getRule())}")
-        else:
-            fail(f"net {net.getName()}: wire element of unknown kind {op}")
-    return items
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
 def clock_nets(block):
@@ -88,7 +56,7 @@ for name in sorted(old_clocks):
     elif old != new:
         old_length = sum(1 for item in old or [])
         new_length = sum(1 for item in new or [])
-        changed.append(f"{name}: wire differs ({old_length} elements against {new_length})")
+        changed.append(f"{name}: wire differs ({old_length} entries against {new_length})")
 for name in sorted(set(new_clocks) - set(old_clocks)):
     changed.append(f"{name}: clock net not in the first database")
 
