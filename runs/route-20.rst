@@ -86,3 +86,48 @@ launching clock of paths that its own repair had judged before the padding was i
 the second pass's repair mended them. The first pass's route used all six of the stage's rounds
 (0 violations and 1 antenna net left, which the second pass repaired), so that pass has little
 room left on another placement.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on this build (the ECO's final layout at fc9e8de), with
+``signoff/pending`` empty, 6 cores::
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 163.98 ps (at most 150), u_drain0/done_valid$_DFF_PN0_/CLK;
+         1 of 5570 pins over (and the same in shift)
+   SIGNOFF FAIL dpe (not signed off): 28 passed; failed: clocks
+   figures: ... power_mw=36.724 setup_slack_ns=0.09589 hold_slack_ns=0.021478 ...
+            clock_power_mw=19.547 sequential_power_mw=12.015 combinational_power_mw=4.321
+            macro_power_mw=0.841 ir_drop_pct=0.117 clock_skew_ns=0.522 port_skew_ns=0.328
+
+Every other check passed, drc (main rules), lvs, equiv, gatesim, bench, coverage and mutants
+among them. The project's checks passed except ``clock_tree``, which missed the tree's register
+slew budget on the same pin (0.164 ns against 0.140 ns at typical); on sign-off's extraction it
+read insertion delay 2.489 ns and skew 0.556 ns at slow, 1.615 and 0.370 ns at typical, and
+0.258 ns of skew at fast, inside the tree's budget of 2.7 and 0.60 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run release-1)
+     - Route-20
+   * - Setup at slow, hold at fast
+     - +0.125 ns, +0.037 ns
+     - +0.096 ns, +0.021 ns
+   * - Insertion delay and skew at slow (project check)
+     - 2.800 ns, 0.644 ns
+     - 2.489 ns, 0.556 ns
+   * - Worst register clock slew at typical
+     - 146.3 ps
+     - 164.0 ps (one pin over sign-off's 150 ps)
+   * - Power on the workload run, typical (clock group)
+     - 44.96 mW (not recorded by group)
+     - 36.72 mW (19.55 mW)
+
+The pin that fails is a register 325 um from its leaf buffer, with 1.09 mm of routed wire
+between them. The ECO's first pass moves a register more than 150 um from its leaf to a leaf
+within half that distance; the nearest leaf with room lay 167 um away, just over half, so it
+stayed. f66be43 also takes a leaf at least 100 um nearer, and the ECO runs again on this
+routed base (run route-21). ``runs/signoff.csv`` holds this run's ``dpe`` figures (``--record``).
