@@ -391,6 +391,16 @@ until the layout is extracted.
      - 0 router violations
      - n/a
      - route-19.rst
+   * - route-20
+     - 4533f7c
+     - clean build from an empty build/ through the ECO of fc9e8de (two earlier starts stopped, one by the pass gate); sign-off FAIL on clocks only (one register at 163.98 ps at typical), 28 checks pass, 36.72 mW; project clock check 2.489 ns and 0.556 ns at slow
+     - +0.096 (sign-off)
+     - 0
+     - +0.021 (fast)
+     - 0 (global route)
+     - 0 router violations
+     - 0.840
+     - route-20.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

@@ -32,6 +32,19 @@ address. That and the tree's fragile padding are fixed in 680a4db (specification
 each stage now prints a fingerprint of its database (`flow/fingerprint.py`,
 `build/dpe/fingerprints.txt`), and the ECO stops on what it cannot fix.
 
+### Main since release 1.0
+
+The fill engine of release 1.0 wrote the first sector after a run of stray fill beats without
+`fill_last` rotated by the length of that run, on both steppings (the locked bench's ports step
+"a stray run without fill_last, then a requested sector on the same stream" fails on it). Main
+repairs it in the RTL (4533f7c), so release 1.0's layouts do not carry the repair. Run route-20
+(`runs/route-20.rst`) built the base with the repair from an empty `build/` through the ECO:
+sign-off ended in SIGNOFF FAIL with 28 checks passing and `clocks` failing on one register
+(163.98 ps of clock slew at typical against 150 ps), with setup +0.096 ns at slow, hold
++0.021 ns at fast, 36.72 mW on the workload run, and insertion delay 2.489 ns and skew
+0.556 ns at slow in the project's clock check. The stepping has no layout on main's flow yet
+(Open items).
+
 ### Release 1.0
 
 **Release 1.0 signs off both steppings, `dpe` and `dpe_huf`.** Its figures come from run
@@ -102,7 +115,7 @@ a target when release 1.0 was signed off. Both are listed in `signoff/pending` a
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `dpe` (the base stepping, frozen at aa4ac26) |
+| `rtl/` | SystemVerilog, one module per file, top `dpe` (the base stepping, frozen at aa4ac26; the fill engine's word count repaired at 4533f7c) |
 | `eco/` | the hit-under-fill stepping as patches to copies of `rtl/` and `tb/`, and their synthesis (`eco.mk`) |
 | `tb/` | self-checking testbench, neighbour models and reference model |
 | `tests/unit/` | unit testbenches; `tests/cases/` bad inputs for the project's own checks |
@@ -162,30 +175,37 @@ engine's repair and the stepping's frozen clock wires, in 19 minutes beside an E
 Release 1.0 is signed off only as run release-1's databases; it does not rebuild elsewhere
 (Releases). Open, each also in `signoff/pending` where sign-off judges it:
 
-- Release 1.1 is not built: no clean `make signoff` of 680a4db or later has run, so neither
-  stepping is signed off on the new tree, and the second clean run that must match the first
-  within sign-off's record tolerance has not run either.
+- Release 1.1 is not built: no clean `make signoff` of both steppings has run on main's flow.
+  Run route-20 built the base from an empty `build/` on one machine (not from a clean clone
+  in one `make signoff`), and the second clean run that must match the first within sign-off's
+  record tolerance has not run either.
+- `dpe:clocks` (route-20): one register, u_drain0/done_valid, 325 um from its leaf buffer, reads
+  163.98 ps of clock slew at typical against 150 ps, and 0.164 ns against the tree's budget of
+  0.140 ns in the project's clock check. The ECO's first pass now also moves a register to a
+  leaf at least 100 um nearer (f66be43); its ECO on route-20's routed base (run route-21) has
+  not been through sign-off.
+- The stepping has no layout on main's flow. With every clock net's wires kept (8f02d6a), its
+  patch pass on route-20's base left 18 Metal2 shorts between kept clock wires and the pins or
+  wires of new cells through four routing rounds (the run was stopped there), since the router
+  may no longer move the clock wires. Since 37fcb0f the stepping's legalizations keep new cells
+  off the clock wires on Metal1 and Metal2 (placement blockages); that run (huf-9) has not
+  finished. The stepping's flow as it was before (4533f7c) routes clock nets again: on the same
+  base its patch pass had changed 11 of 2,249 clock nets by its second routing round, which
+  `make check-clock-wires` (new) fails. So `dpe_huf` is not signed off on main, and its power,
+  clock figures and frozen exceptions by rule are not measured there.
 - Power: the locked goal is at most 40 mW on the workload run at typical on both steppings.
   Release 1.0 reads 44.96 and 45.97 mW; a rebuild of it 62.61 and 63.86 mW (`runs/power-1.rst`).
-  The new tree cut the clock group from 33.5 to 23.4 mW at the clock tree stage under OpenSTA's
-  default activity (run cts-trial-2), and sign-off's power check on run route-18's routed base,
-  before the ECO and not a sign-off, read 36.41 mW (clock group 19.14 mW). No final layout of
-  the new tree has been through sign-off, on either stepping. The data-path and idle-toggling
-  cuts are not started.
+  Main's tree reads 36.72 mW on `dpe` in run route-20's sign-off (clock group 19.55 mW); the
+  stepping is not measured on it.
 - Clock tree budget (specification, Clock tree): insertion delay 2.7 ns, skew 0.60 ns at slow,
   140 ps of register clock slew at typical. Release 1.0 is over it (2.800 ns, 0.644 ns,
-  146.3 ps). The new tree meets it at the clock tree stage on global-route parasitics (run
-  cts-trial-2: 1.890 to 2.453 ns) but not once routed: before the ECO, run route-18 reads
-  1.863 to 2.638 ns at slow, a skew of 0.775 ns, set by one gated branch (``u_host_wr_skid``)
-  behind a wire across two bank rows, 0.3 ns slower routed than its global route. Repeating
-  such wires (run route-19) made it worse (2.930 ns, 1.001 ns) and was taken out. No final
-  extraction of the new tree exists.
-- The ECO on route-18's routed base stopped in its first pass with DRT-0222 (no guide at the
-  driver of an H-tree branch net from which the pass had moved a register); not traced, so the
-  ECO has not run to the end on the new tree.
-- The ECO's pass gate (routing leftovers, clock budget, 1% limit rule) is in the flow and its
-  verdicts are tested on bad results (`make check-cases`), but no pass has yet reached it on a
-  full build; the stepping's frozen exceptions by rule (units and spares only) have not run.
+  146.3 ps). Route-20's final layout meets insertion delay and skew (2.489 and 0.556 ns at slow
+  on sign-off's extraction) and misses the slew at one register (above). Its routed base was
+  over the skew budget (0.651 ns) before the ECO delayed early leaves.
+- The ECO's pass gate reached a full build in route-20: it stopped the first start, whose first
+  pass left the skew worse than its input and over the budget, and passed the final result.
+  Route-18's DRT-0222 (no guide at the driver of a net from which a register was moved) did
+  not recur: a net that loses a pin now takes new guides.
 - `drc` has not run the kit's extra rules on any GDS (release 1.0 ran the main rules only, as
   sign-off's `--release` does above 10,000 cells); the block holds no metal fill.
 - The stricter antenna deck (`make antenna-strict`), which also counts a driver that only a
@@ -199,5 +219,6 @@ Release 1.0 is signed off only as run release-1's databases; it does not rebuild
 - The protocol model of one bank and the RTL's grant check assert that the host read asks
   again for the same bank after a refusal, which the grant copy relies on; the bench cannot
   see the difference at the ports (verification plan).
-- The integration notes still give release 1.0's insertion delay and skew; the new tree's final
-  figures, which change what the chip's tree must match, come with release 1.1.
+- The integration notes still give release 1.0's insertion delay and skew; main's tree reads
+  2.489 ns and 0.556 ns at slow on route-20 (not a release), and the figures that the chip's
+  tree must match come with release 1.1.
