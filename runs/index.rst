@@ -401,6 +401,16 @@ until the layout is extracted.
      - 0 router violations
      - 0.840
      - route-20.rst
+   * - route-21
+     - 4533f7c
+     - clean build from an empty build/ through the ECO of 5b38f74 (stray registers also moved to a leaf at least 100 um nearer); SIGNOFF PASS on dpe, 29 checks, 36.69 mW, clock slew at most 69.3 ps at typical; project checks pass, clock check 2.490 ns and 0.557 ns at slow
+     - +0.082 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - 0 (global route)
+     - 0 router violations; drc clean (main rules); lvs clean
+     - 0.840
+     - route-21.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN

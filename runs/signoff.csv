@@ -1,19 +1,19 @@
 name,figure,value
 dpe,bench_hit_latency_cycles,7
 dpe,bench_sector_cycles,128
-dpe,cell_area_um2,839693
+dpe,cell_area_um2,839804
 dpe,core_area_um2,4.82044e+06
 dpe,die_area_um2,5.0549e+06
 dpe,excepted_endpoints,1332
 dpe,exceptions,14
-dpe,hold_slack_ns,0.021478
+dpe,hold_slack_ns,0.028186
 dpe,max_delays_ns,48.333
 dpe,period_ns,8.333
-dpe,power_mw,36.724
-dpe,setup_slack_ns,0.09589
+dpe,power_mw,36.6875
+dpe,setup_slack_ns,0.081991
 dpe,synth_cells,34302
 dpe,timed_endpoints,28380
-dpe,wire_length_um,7.10279e+06
+dpe,wire_length_um,7.10276e+06
 dpe_huf,bench_hit_latency_cycles,7
 dpe_huf,bench_sector_cycles,128
 dpe_huf,cell_area_um2,878823
