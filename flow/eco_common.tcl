@@ -56,21 +56,11 @@ proc dpe_touched { block before after } {
   return $touched
 }
 
-# Legalize new and resized cells only: the others are locked around it, so that their wires
-# stay valid.
-# Hard placement blockages over the Metal1 and Metal2 wires and vias of every clock net near the
-# given boxes (dbu), so that a new cell is not legalized where a frozen clock wire covers its pin
-# access: in the stepping's patch pass on run route-20, with the clock wires kept, 18 Metal2
-# shorts between clock wires and the pins of new cells stayed through the routing rounds.
-proc dpe_clock_wire_blockages { block boxes {reach 20} } {
-  set units [$block getDbUnitsPerMicron]
-  set reach [expr {int($reach * $units)}]
-  set bloat [expr {int(0.3 * $units)}]
-  set areas [lmap box $boxes {
-    lassign $box x1 y1 x2 y2
-    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
-  }]
-  set blockages {}
+# The Metal1 and Metal2 wires and via landings of every clock net, each a box (dbu) grown by
+# 0.3 um, the room that a signal's via beside them needs
+proc dpe_clock_wire_shapes { block } {
+  set bloat [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
+  set shapes {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } {
       continue
@@ -79,7 +69,6 @@ proc dpe_clock_wire_blockages { block boxes {reach 20} } {
     $decoder begin [$net getWire]
     set layer ""
     set last {}
-    set shapes {}
     while { 1 } {
       set op [$decoder next]
       if { $op == $odb::dbWireDecoder_END_DECODE } {
@@ -91,64 +80,175 @@ proc dpe_clock_wire_blockages { block boxes {reach 20} } {
       } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
         set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
         if { [llength $last] && $layer in {Metal1 Metal2} } {
-          lappend shapes [concat $last $point]
+          lassign [concat $last $point] ax ay bx by
+          lappend shapes [list [expr {min($ax, $bx) - $bloat}] [expr {min($ay, $by) - $bloat}] \
+            [expr {max($ax, $bx) + $bloat}] [expr {max($ay, $by) + $bloat}]]
         }
         set last $point
       } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
         if { [llength $last] && $layer in {Metal1 Metal2 Metal3} } {
-          lappend shapes [concat $last $last]
+          lassign $last ax ay
+          lappend shapes [list [expr {$ax - $bloat}] [expr {$ay - $bloat}] [expr {$ax + $bloat}] [expr {$ay + $bloat}]]
         }
         set layer [[$decoder getLayer] getName]
       }
     }
-    foreach shape $shapes {
-      lassign $shape ax ay bx by
-      set x1 [expr {min($ax, $bx) - $bloat}]
-      set y1 [expr {min($ay, $by) - $bloat}]
-      set x2 [expr {max($ax, $bx) + $bloat}]
-      set y2 [expr {max($ay, $by) + $bloat}]
-      foreach area $areas {
-        lassign $area ux1 uy1 ux2 uy2
-        if { $x1 < $ux2 && $x2 > $ux1 && $y1 < $uy2 && $y2 > $uy1 } {
-          lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-          break
+  }
+  return $shapes
+}
+
+# The shapes in tiles of 20 um, for dpe_on_clock_wire
+proc dpe_shape_index { shapes } {
+  set index [dict create]
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    for { set i [expr {$x1 / 20000}] } { $i <= $x2 / 20000 } { incr i } {
+      for { set j [expr {$y1 / 20000}] } { $j <= $y2 / 20000 } { incr j } {
+        dict lappend index $i,$j $shape
+      }
+    }
+  }
+  return $index
+}
+
+# Whether a box (dbu) overlaps any of the indexed shapes
+proc dpe_on_clock_wire { index box } {
+  lassign $box x1 y1 x2 y2
+  for { set i [expr {$x1 / 20000}] } { $i <= $x2 / 20000 } { incr i } {
+    for { set j [expr {$y1 / 20000}] } { $j <= $y2 / 20000 } { incr j } {
+      if { ![dict exists $index $i,$j] } {
+        continue
+      }
+      foreach shape [dict get $index $i,$j] {
+        lassign $shape sx1 sy1 sx2 sy2
+        if { $x1 < $sx2 && $x2 > $sx1 && $y1 < $sy2 && $y2 > $sy1 } {
+          return 1
         }
+      }
+    }
+  }
+  return 0
+}
+
+# Hard placement blockages over the clock wire shapes near the given boxes (dbu), so that a cell
+# is not legalized where a frozen clock wire covers its pin access: in the stepping's patch pass
+# on run route-20, with the clock wires kept, 18 Metal2 shorts between clock wires and the pins
+# of new cells stayed through the routing rounds.
+proc dpe_clock_wire_blockages { block shapes boxes {reach 20} } {
+  set reach [expr {int($reach * [$block getDbUnitsPerMicron])}]
+  set areas [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
+  }]
+  set blockages {}
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    foreach area $areas {
+      lassign $area ux1 uy1 ux2 uy2
+      if { $x1 < $ux2 && $x2 > $ux1 && $y1 < $uy2 && $y2 > $uy1 } {
+        lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        break
       }
     }
   }
   return $blockages
 }
 
+proc dpe_box { inst } {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Legalize new and resized cells only: the others are locked around it, so that their wires
+# stay valid.
+# With the stepping's frozen clock wires, the sites under them are closed to the cells that
+# move, and a kept cell that lies under one with a signal pin that had no net before (a spare
+# gate's output, say) moves too, since no wire reaches that pin yet: on run route-21's base, a
+# taken spare inverter under a clock net's Metal2 wire kept a short through six routing rounds.
+# A cell that the legalizer leaves under a clock wire, outside the blockages around its first
+# place, is legalized again with blockages around its new place, up to four times; on route-21's
+# base a new multiplexer near bank 8's SRAM went more than 20 um from its first place.
 proc dpe_legalize { block before } {
-  # The stepping's frozen clock wires close the sites under them to the cells that move
-  set blockages {}
-  if { [dpe_clock_frozen] } {
-    set boxes {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if { ![dict exists $before inst $name] || [lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName] } {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set moving [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before inst $name] || [lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName] } {
+      dict set moving $name 1
+    }
+  }
+  set frozen [dpe_clock_frozen]
+  if { $frozen } {
+    set shapes [dpe_clock_wire_shapes $block]
+    set index [dpe_shape_index $shapes]
+    set joined [dict create]
+    dict for {name pins} [dict get $before net] {
+      foreach pin $pins {
+        dict set joined $pin 1
       }
     }
-    set blockages [dpe_clock_wire_blockages $block $boxes]
-    utl::info FLW 904 "ECO: [llength $blockages] placement blockages over clock wires near [llength $boxes] cells to legalize."
+    set freed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $moving $name] || [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $joined $name/[[$term getMTerm] getName]]
+             && [dpe_on_clock_wire $index [dpe_box $inst]] } {
+          dict set moving $name 1
+          incr freed
+          break
+        }
+      }
+    }
+    utl::info FLW 905 "ECO: $freed kept cells under clock wires, with pins joined for the first time, to legalize."
   }
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name]
-         && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
+  set blockages {}
+  set boxes [lmap name [dict keys $moving] { dpe_box [$block findInst $name] }]
+  set attempt 0
+  while { 1 } {
+    incr attempt
+    if { $frozen } {
+      set more [dpe_clock_wire_blockages $block $shapes $boxes]
+      lappend blockages {*}$more
+      utl::info FLW 904 "ECO: legalization $attempt, [llength $more] placement blockages over clock wires near [llength $boxes] cells."
+    }
+    detailed_placement
+    if { !$frozen } {
+      break
+    }
+    set left {}
+    foreach name [dict keys $moving] {
+      set inst [$block findInst $name]
+      if { [dpe_on_clock_wire $index [dpe_box $inst]] } {
+        lappend left $name
+      }
+    }
+    if { [llength $left] == 0 || $attempt == 4 } {
+      break
+    }
+    set boxes [lmap name $left { dpe_box [$block findInst $name] }]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
+  }
+  if { $frozen } {
+    if { [llength $left] } {
+      utl::warn FLW 906 "ECO: [llength $left] cells still under clock wires after $attempt legalizations: [lrange $left 0 9]"
+    } else {
+      utl::info FLW 907 "ECO: no legalized cell under a clock wire after $attempt legalizations."
+    }
   }
   check_placement -verbose
 }
@@ -514,6 +614,68 @@ proc dpe_close_srams { block } {
       [expr {[$box xMax] / double($units) - 8}] [expr {[$box yMax] / double($units) - 8}]]
     foreach layer {Metal2 Metal3 Metal4} {
       set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# A resizer command that may meet kept loads
+# The stepping's repair passes keep the base's cells from the resizer (dont-touch), and the
+# resizer then stops with RSZ-3006 (or, in the hold repair, RSZ-3009) where it would put a
+# buffer before a kept load, since the load's input pin changes net: on the stepping's patched
+# layout the address net net13352 of banks 6 and 9, extended to the new address multiplexers,
+# stopped the long-net repair. A buffer before a cell changes neither its master nor its place,
+# which are what the freeze keeps, so the kept loads of that net are freed for the call, which
+# runs again. A register among them keeps its clock pin where it is as long as it keeps its
+# master: afterwards the freed cells are kept again, and one that the resizer gave another
+# master stops the pass (FLW-0909).
+proc dpe_resize { block command } {
+  set freed {}
+  set done 0
+  for { set attempt 1 } { $attempt <= 50 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { uplevel #0 $command } result options]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      set done 1
+      break
+    }
+    if { $result eq "RSZ-3006" && [regexp {Failed to insert buffer before loads for net (\S+)} $log -> name] } {
+      set net [$block findNet $name]
+    } elseif { $result eq "RSZ-3009" && [regexp {insert_buffer failed on drvr_pin '(\S+)/([^/\s']+)'} $log -> inst_name pin_name] } {
+      set driver [$block findInst $inst_name]
+      if { $driver eq "NULL" || [$driver findITerm $pin_name] eq "NULL" } {
+        error "ECO: driver pin $inst_name/$pin_name of RSZ-3009 is not in the database."
+      }
+      set net [[$driver findITerm $pin_name] getNet]
+      set name [$net getName]
+    } else {
+      return -options $options $result
+    }
+    if { $net eq "NULL" } {
+      error "ECO: the net of $result is not in the database."
+    }
+    set count 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if { ![$term isInputSignal] || ![$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      $inst setDoNotTouch 0
+      lappend freed $inst [[$inst getMaster] getName]
+      incr count
+    }
+    if { $count == 0 } {
+      error "ECO: [lindex $command 0] stopped on net $name ($result) with no kept load that may be freed."
+    }
+    utl::info FLW 908 "ECO: [lindex $command 0] stopped on net $name ($result); $count kept loads freed for a buffer before them, and the call runs again."
+  }
+  if { !$done } {
+    error "ECO: [lindex $command 0] still stops on kept loads after 50 calls."
+  }
+  foreach {inst master} $freed {
+    $inst setDoNotTouch 1
+    if { [[$inst getMaster] getName] ne $master } {
+      utl::error FLW 909 "ECO: kept cell [$inst getName] freed for a buffer before it was resized from $master to [[$inst getMaster] getName]."
     }
   }
 }

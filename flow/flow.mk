@@ -16,7 +16,7 @@ define fingerprint
 	grep 'FLW-0931' $(DPE_WORK)/fingerprint_$(2).log | tee -a $(DPE_WORK)/fingerprints.txt
 endef
 
-.PHONY: synth synth-once floorplan place cts grt route route-resume finish eco huf rc-fit congestion check-floorplan check-floorplan-fails
+.PHONY: synth synth-once floorplan place cts grt route route-resume finish eco huf huf-repair huf-finish rc-fit congestion check-floorplan check-floorplan-fails
 
 synth:
 	$(ORFS) clean_synth
@@ -240,15 +240,29 @@ huf: | $(DPE_FINAL)/6_final.gds
 	cp $(addprefix $(DPE_FINAL)/,1_synth.sdc clock_period.txt 5_1_grt.sdc 5_route.sdc) $(HUF_RESULTS)/
 	cp $(DPE_FINAL)/6_final.odb $(HUF_RESULTS)/5_4_base.odb
 	$(call eco_pass,huf,5_4_base.odb,$(CURDIR)/flow/huf_edit.tcl)
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,patched))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_patched.odb,huf_patched))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_patched.odb,,$(HUF_REPAIR_VARS) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS)))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair1))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_repair1.odb,huf_repair1))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair1.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair1/5_4_eco_before_clock.txt))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_keep_pass,huf,repair2))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call fingerprint,$(HUF_RESULTS)/5_4_repair2.odb,huf_repair2))
-	$(if $(filter 1,$(HUF_REPAIR)),$(call eco_pass,huf,5_4_repair2.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair2/5_4_eco_before_clock.txt))
+ifeq ($(HUF_REPAIR),1)
+	$(call eco_keep_pass,huf,patched)
+	$(call fingerprint,$(HUF_RESULTS)/5_4_patched.odb,huf_patched)
+	$(MAKE) --no-print-directory huf-repair
+else
+	$(MAKE) --no-print-directory huf-finish
+endif
+
+# The repair passes, restarted from the patched database that make huf keeps
+huf-repair:
+	test -f $(HUF_RESULTS)/5_4_patched.odb && test -f $(HUF_RESULTS)/5_4_base_cells.txt
+	rm -rf $(addprefix $(HUF_REPORTS)/,repair1 repair2 5_4_*) $(addprefix $(DPE_WORK)/logs/ihp-sg13g2/dpe/huf/,repair1 repair2 5_4_*)
+	rm -f $(addprefix $(HUF_RESULTS)/,5_route.odb 5_4_repair1.odb 5_4_repair2.odb 6_final.odb 6_final.gds)
+	$(call eco_pass,huf,5_4_patched.odb,,$(HUF_REPAIR_VARS) DPE_ECO_REPAIR_TNS=$(HUF_REPAIR_TNS))
+	$(call eco_keep_pass,huf,repair1)
+	$(call fingerprint,$(HUF_RESULTS)/5_4_repair1.odb,huf_repair1)
+	$(call eco_pass,huf,5_4_repair1.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair1/5_4_eco_before_clock.txt)
+	$(call eco_keep_pass,huf,repair2)
+	$(call fingerprint,$(HUF_RESULTS)/5_4_repair2.odb,huf_repair2)
+	$(call eco_pass,huf,5_4_repair2.odb,,$(HUF_REPAIR_VARS),$(HUF_REPORTS)/repair2/5_4_eco_before_clock.txt)
+	$(MAKE) --no-print-directory huf-finish
+
+huf-finish:
 	$(ORFS) FLOW_VARIANT=huf DPE_EXTRACT_INPUT=5_route.odb DPE_EXTRACT_NAME=5_4_eco_after \
 	  $(if $(filter 1,$(HUF_REPAIR)),DPE_ECO_GATE_INPUT=$(HUF_REPORTS)/5_4_eco_before_clock.txt) DPE_ECO_GATE_FINAL=1 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after

@@ -132,8 +132,10 @@ if { [info exists ::env(DPE_ECO_FROZEN_EXCEPT)] && $::env(DPE_ECO_FROZEN_EXCEPT)
     if { [regexp -- $::env(DPE_ECO_FROZEN_EXCEPT) [string map {\\ ""} $name]] } {
       continue
     }
+    # Antenna diodes stay free: the repairs take them off their nets and put them back or
+    # remove them (below), and the frozen check does not count them.
     set inst [$block findInst $name]
-    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] } {
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_antennanp" } {
       $inst setDoNotTouch 1
       incr kept
     }
@@ -192,13 +194,13 @@ if { !$patched } {
         lappend held $net
       }
     }
-    repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10 -verbose
+    dpe_resize $block {repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10 -verbose}
     foreach net $held {
       $net setDoNotTouch 0
     }
   }
 
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  dpe_resize $block {repair_design -slew_margin 10 -cap_margin 10 -verbose}
 
   # Nets that the resizer left over the limits on their extracted wires
   # Where a net's tree is shorter than the repeater spacing, the resizer takes it as within the
@@ -208,7 +210,9 @@ if { !$patched } {
   set driven 0
   dict for {name net} [dpe_electrical_nets $block $limit_margin] {
     set db_net [$block findNet $name]
-    if { [$db_net getSigType] ne "SIGNAL" || [dpe_net_pins $db_net] ne [dict get $unrepaired net $name] } {
+    # Nets that the resizer made or changed are its own result, and the next pass judges them
+    if { [$db_net getSigType] ne "SIGNAL" || ![dict exists $unrepaired net $name]
+         || [dpe_net_pins $db_net] ne [dict get $unrepaired net $name] } {
       continue
     }
     foreach term [$db_net getITerms] {
@@ -240,8 +244,8 @@ if { !$patched } {
   if { [info exists ::env(DPE_ECO_REPAIR_TNS)] } {
     set repair_tns $::env(DPE_ECO_REPAIR_TNS)
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_buffer_removal -skip_pin_swap -verbose
-  repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose
+  dpe_resize $block [list repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_buffer_removal -skip_pin_swap -verbose]
+  dpe_resize $block [list repair_timing -hold -hold_margin $::env(DPE_ECO_HOLD_MARGIN) -verbose]
   dpe_report "after the repairs, on the extraction and placement estimates"
 }
 
