@@ -151,6 +151,34 @@ proc huf_loads { net } {
   return $loads
 }
 
+# Cell pins on a port net of one module of a synthesized netlist, as a list of instance name
+# and pin; the names are the netlist's, without its escapes
+proc huf_port_pins { file module port } {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set start [string first "module \\$module (" $text]
+  if { $start < 0 } {
+    error "hit-under-fill patch: no module $module in $file"
+  }
+  set end [string first "\nendmodule" $text $start]
+  set pins {}
+  set cell ""
+  foreach line [split [string range $text $start $end] "\n"] {
+    if { [regexp {^\s+\S+\s+\\?(\S+)\s+\($} $line -> name] } {
+      set cell $name
+    } elseif { [regexp {^\s+\.(\w+)\((\S+)\),?$} $line -> pin net] && $net eq $port } {
+      if { $cell eq "" } {
+        error "hit-under-fill patch: pin $pin on $port before any cell in $module"
+      }
+      lappend pins $cell $pin
+    } elseif { [regexp {^\s+\);$} $line] } {
+      set cell ""
+    }
+  }
+  return $pins
+}
+
 # First net, breadth first from the leaf loads of a net through the cells of one unit (an
 # instance prefix, or "" for the top level), whose truth table over the leaves is the one wanted
 proc huf_search { start scope leaves wanted } {
@@ -506,22 +534,23 @@ foreach writer {0 1} {
   set request [lindex $fill_request $writer]
   if { $writer == 0 } {
     # The base grants fill 0 at once, so its request and grant share a net, and the fill engine
-    # reads its grant on the pin of each cell that takes the net twice. It is the pin whose
-    # input is true in the cell's function (the nor2b's A, either of the and3's).
-    set terms {}
-    foreach term [huf_loads $request] {
-      dict lappend terms [[$term getInst] getName] $term
-    }
+    # takes that net on both pins of the cells that combine the two. Which pin is the grant
+    # depends on how synthesis mapped the engine (the nand2b that gives ~wr_req | wr_gnt takes
+    # the grant on A_N, its inverted input), so it is read from the stepping's synthesis, where
+    # the engine is the base's module netlist with the grant on a port of its own.
     set grant_terms {}
-    dict for {name pair} $terms {
-      if { [string match u_fill0/* [huf_plain $name]] && [llength $pair] == 2 } {
-        set positive [lmap term $pair { expr {[string match *_N [[$term getMTerm] getName]] ? [continue] : $term} }]
-        lappend grant_terms [lindex $positive 0]
+    set loads [huf_loads $request]
+    foreach {name pin} [huf_port_pins $::env(RESULTS_DIR)/1_2_yosys.v {dpe_fill$dpe.u_fill0} wr_gnt] {
+      set term [[huf_inst "u_fill0/$name"] findITerm $pin]
+      if { $term eq "NULL" || [lsearch -exact $loads $term] < 0 } {
+        error "hit-under-fill patch: u_fill0/$name/$pin, the fill engine's grant in the stepping's synthesis, is not a load of fill 0's request"
       }
+      lappend grant_terms $term
     }
-    if { [llength $grant_terms] != 2 } {
-      error "hit-under-fill patch: fill 0 reads its grant on [llength $grant_terms] cells, 2 expected"
+    if { [llength $grant_terms] == 0 } {
+      error "hit-under-fill patch: fill 0 reads its grant on no pin of the stepping's synthesis"
     }
+    utl::info FLW 911 "Hit-under-fill patch: fill 0 reads its grant on [llength $grant_terms] pins: [lmap term $grant_terms { string cat [huf_plain [[$term getInst] getName]] / [[$term getMTerm] getName] }]."
     set base_grant $request
     set grant [huf_new_net wr_gnt_fill_0]
     foreach term $grant_terms {
