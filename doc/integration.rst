@@ -177,13 +177,37 @@ lies below the clock check's latest arrival (2.800 ns); the difference was not
 traced, so the chip should balance to the clock check's figures and take the
 arcs for timing only. ``fw_clk`` has no insertion-delay target. In scan shift both clocks run at 25 MHz.
 
-The figures above are release 1.0's. The tree is being rebuilt to a budget (specification, Clock
-tree): insertion delay at most 2.7 ns and skew at most 0.60 ns at slow. At the clock tree stage,
-on global-route parasitics, the new tree's latest sink lies about 0.3 ns earlier than release
-1.0's on the same placement (run cts-trial-2), so a chip tree balanced to release 1.0's
-``clk`` pin must expect a shorter block insertion delay with release 1.1. Its final figures, from
-sign-off's extraction, replace the table with that release; until then, no chip tree should be
-balanced to the new tree.
+The figures above are release 1.0's. Main's tree is built to a budget (specification, Clock
+tree): insertion delay at most 2.7 ns and skew at most 0.60 ns at slow. On main's layouts, which
+are not a release, the clock check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, ``dpe`` (run route-21)
+     - 2.490
+     - 1.615
+     - 1.110
+   * - ``clk`` skew, ``dpe`` (run route-21)
+     - 0.557
+     - 0.372
+     - 0.253
+   * - ``clk`` insertion delay, ``dpe_huf`` (run huf-10)
+     - 2.511
+     - 1.631
+     - 1.131
+   * - ``clk`` skew, ``dpe_huf`` (run huf-10)
+     - 0.556
+     - 0.371
+     - 0.260
+
+A chip tree balanced to release 1.0's ``clk`` pin must expect a block insertion delay about
+0.3 ns shorter with release 1.1. Release 1.1's figures, from sign-off's extraction, replace the
+table above with that release; until then, no chip tree should be balanced to main's tree.
 
 Timing views
 ------------
@@ -432,14 +456,14 @@ check). Its new flops are spare flops of the base, which are on the clock tree
 from the start, so the clock load does not change. Release 1.0's stepping did
 route 17 of the base's 2,174 clock nets again (run huf-8), and those wires and
 the coupling of its new signal wires moved its insertion delay and skew by the
-amounts in the table, within the same limits. The stepping's ECO now keeps
-every clock net's wires, and ``make check-clock-wires`` fails a layout in
-which any clock net differs from the base's, so in later builds the two
-steppings' trees differ only by the coupling of the new signal wires. The
-chip's own
-clock tree targets the limits of the specification, which both meet. Earlier
-builds of the stepping (runs huf-6 on route-16 and huf-7 on route-17) are not
-handed off.
+amounts in the table, within the same limits. Main's stepping keeps every clock
+net's wires, and ``make check-clock-wires`` fails a layout in which any clock
+net differs from the base's: on run huf-10 all 2,252 clock nets keep route-21's
+wires and no clock pin is added, so its later arrivals (2.511 against
+2.490 ns at slow) come from its new signal wires beside the clock wires (not
+traced net by net). The chip's own clock tree targets the
+limits of the specification, which both meet. Earlier builds of the stepping
+(runs huf-6 on route-16 and huf-7 on route-17) are not handed off.
 
 The ports, budgets, formats, register map and reset lengths are those of the
 base. Firmware and the neighbours see these differences, given in full in

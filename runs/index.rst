@@ -411,6 +411,16 @@ until the layout is extracted.
      - 0 router violations; drc clean (main rules); lvs clean
      - 0.840
      - route-21.rst
+   * - huf-10
+     - 4533f7c with eco/dpe_huf_rtl.patch
+     - the patch on route-21's final database with every clock net's wires kept (fourth start: fill 0's grant pins read from the stepping's synthesis, 6f2e10d), three repair passes, fill, GDS; SIGNOFF PASS on dpe_huf, 30 checks, 356 ECO cells, 37.69 mW; project checks and the clock-wire check pass
+     - +0.054 (sign-off)
+     - 0
+     - +0.026 (fast)
+     - n/a (ECO)
+     - 0 router violations; drc clean (main rules); lvs clean
+     - n/a
+     - huf-10.rst
    * - route-10
      - aa4ac26
      - as route-10a with a timing-only last repair; detailed route, fill, GDS; whole sign-off, SIGNOFF OPEN
@@ -508,3 +518,8 @@ ci-16 is the same sequence on a clean clone of commit 8f02d6a, with the fill eng
 kept off stray beats, the locked bench's new ports step and the stepping's frozen clock wires,
 run as CI runs it (``env -i``, an empty ``HOME``) beside run route-20's ECO (12 threads). It
 passed all eight steps in 19 minutes (1,144 s).
+
+ci-17 is the same sequence on a clean clone of commit f7e3a90, with the stepping's ECO keeping
+new cells off the frozen clock wires and buffering before kept loads, run as CI runs it
+(``env -i``, an empty ``HOME``) beside run huf-10's third sign-off (``signoff run -j 6``). It
+passed all eight steps in 16 minutes (931 s).

@@ -16,17 +16,17 @@ dpe,timed_endpoints,28380
 dpe,wire_length_um,7.10276e+06
 dpe_huf,bench_hit_latency_cycles,7
 dpe_huf,bench_sector_cycles,128
-dpe_huf,cell_area_um2,878823
+dpe_huf,cell_area_um2,844654
 dpe_huf,core_area_um2,4.82044e+06
 dpe_huf,die_area_um2,5.0549e+06
-dpe_huf,eco_cells,306
+dpe_huf,eco_cells,356
 dpe_huf,excepted_endpoints,1332
 dpe_huf,exceptions,14
-dpe_huf,hold_slack_ns,0.039995
+dpe_huf,hold_slack_ns,0.026037
 dpe_huf,max_delays_ns,48.333
 dpe_huf,period_ns,8.333
-dpe_huf,power_mw,45.9694
-dpe_huf,setup_slack_ns,0.067228
-dpe_huf,synth_cells,34201
+dpe_huf,power_mw,37.6875
+dpe_huf,setup_slack_ns,0.05381
+dpe_huf,synth_cells,33948
 dpe_huf,timed_endpoints,28476
-dpe_huf,wire_length_um,7.23139e+06
+dpe_huf,wire_length_um,7.19304e+06

@@ -37,13 +37,27 @@ each stage now prints a fingerprint of its database (`flow/fingerprint.py`,
 The fill engine of release 1.0 wrote the first sector after a run of stray fill beats without
 `fill_last` rotated by the length of that run, on both steppings (the locked bench's ports step
 "a stray run without fill_last, then a requested sector on the same stream" fails on it). Main
-repairs it in the RTL (4533f7c), so release 1.0's layouts do not carry the repair. Run route-20
-(`runs/route-20.rst`) built the base with the repair from an empty `build/` through the ECO:
-sign-off ended in SIGNOFF FAIL with 28 checks passing and `clocks` failing on one register
-(163.98 ps of clock slew at typical against 150 ps), with setup +0.096 ns at slow, hold
-+0.021 ns at fast, 36.72 mW on the workload run, and insertion delay 2.489 ns and skew
-0.556 ns at slow in the project's clock check. The stepping has no layout on main's flow yet
-(Open items).
+repairs it in the RTL (4533f7c), so release 1.0's layouts do not carry the repair. Main's
+stepping also keeps every clock net of the base with its wires through its patch and repair
+passes, and `make check-clock-wires` fails a stepping layout in which any clock net's routing
+differs from the base's (release 1.0's stepping routed 17 of 2,174 clock nets again).
+
+Both steppings sign off on main's flow in one build on one machine, not yet as a release:
+
+- `dpe`, run route-21 (`runs/route-21.rst`): `make eco` from an empty `build/` at 5b38f74, then
+  `signoff run signoff/dpe.toml` ended in SIGNOFF PASS with all 29 checks passing: setup
+  +0.082 ns at slow, hold +0.028 ns at fast, 36.69 mW on the workload run, clock slew at most
+  69.3 ps at typical. The project's checks passed; the clock check reads insertion delay
+  2.490 ns and skew 0.557 ns at slow.
+- `dpe_huf`, run huf-10 (`runs/huf-10.rst`): `make huf` at 6f2e10d on route-21's final
+  database, then `make signoff-huf` ended in SIGNOFF PASS with all 30 checks passing (frozen:
+  356 ECO cells of 400; equiv, rtl and all 24 gate-level runs on the patched RTL): setup
+  +0.054 ns, hold +0.026 ns, 37.69 mW, clock slew at most 69.3 ps. The project's checks and the
+  clock-wire check passed (2,252 clock nets, every one with the base's wire); the clock check
+  reads insertion delay 2.511 ns and skew 0.556 ns at slow.
+
+`runs/signoff.csv` holds both runs' figures. Since those runs the files that `make signoff`
+reads have not changed.
 
 ### Release 1.0
 
@@ -150,8 +164,9 @@ eight in 39 minutes at low priority beside two layout runs and a sign-off that h
 run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4c7e8 in
 15 minutes (908 s), run ci-13 on 9bf0e3a, release 1.0's tree with its records, in
 14 minutes, and run ci-14 on 8e3f0ec, with stage fingerprints, in 29 minutes beside a detailed
-route and two global routes that held the machine, and run ci-16 on 8f02d6a, with the fill
-engine's repair and the stepping's frozen clock wires, in 19 minutes beside an ECO run.
+route and two global routes that held the machine, run ci-16 on 8f02d6a, with the fill
+engine's repair and the stepping's frozen clock wires, in 19 minutes beside an ECO run, and run
+ci-17 on f7e3a90 in 16 minutes beside a sign-off.
 
 ## Make targets
 
@@ -160,7 +175,7 @@ engine's repair and the stepping's frozen clock wires, in 19 minutes beside an E
 | `make synth floorplan place cts grt route` | flow stages into `build/dpe`, each from the last one's database; `cts` builds the tree to its budget (specification, Clock tree); `grt` is the global route, two repair passes, two rounds of antenna diodes each followed by a full global route, and a last repair pass. Each stage, and each ECO pass, appends a fingerprint of its database (cells, routed length, hashes of placement and routing) to `build/dpe/fingerprints.txt` |
 | `make eco` | the ECO on the routed database in the flow variant `eco`, which gives the final layout. Four passes, each on the extraction of its input: antenna diodes, registers far from their clock leaf moved to a nearer leaf (first pass only), early clock leaves that feed no gate or buffer delayed by delay cells beside them (every pass), repeaters on nets over the slew or capacitance limit, then slew, capacitance, setup (without pin swaps; a setup margin of 0.12 ns, 0.05 ns in the last pass) and hold repaired with every other cell locked, and the touched nets routed again in rounds (`flow/route_eco.tcl`, `flow/eco_reroute.tcl`) until no violation and no antenna net is left. A pass stops the stage, with no final database or GDS, where routing violations remain, where its result's insertion delay or skew at slow is over the tree's budget and worse than its input's, and after the last pass where the result is over that budget or holds a pin within 1% of a slew or capacitance limit (repairs use that 1% margin); then fill and GDS |
 | `make huf-src huf-synth` | the stepping's patched sources in `build/huf/src`, and their synthesis (incremental: unchanged modules keep the base's netlist) |
-| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing (renamed spares keep their wires), then three repair passes, each on the extraction of the one before (repeaters on nets within 1% of a slew or capacitance limit, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), with new routes kept off clock leaves whose register pins reach 150 ps of slew at typical, and every base cell outside the frozen exceptions (the patched units and the spares) kept from the resizer; through the patch and every repair pass each clock net keeps the base's wires and each cell on a clock net its size, and the routed result must match the base's clock wires net by net (`scripts/clock_wires.py`, which sign-off's `frozen` check does not measure) before fill; the same pass gate as `make eco`; fill and GDS |
+| `make huf` | the stepping's layout in the flow variant `huf`: the gate patch on `dpe`'s final database with the ECO's routing (renamed spares keep their wires), then three repair passes, each on the extraction of the one before (repeaters on nets within 1% of a slew or capacitance limit, setup repaired on the worst endpoint in the first pass and on every endpoint in the others, hold), with new routes kept off clock leaves whose register pins reach 150 ps of slew at typical, and every base cell outside the frozen exceptions (the patched units and the spares) kept from the resizer; through the patch and every repair pass each clock net keeps the base's wires and each cell on a clock net its size, and the routed result must match the base's clock wires net by net (`scripts/clock_wires.py`, which sign-off's `frozen` check does not measure) before fill; the same pass gate as `make eco`; fill and GDS. New cells are legalized off the clock wires on Metal1 and Metal2, and a resizer call that would buffer before a kept cell runs again with that net's kept loads freed, stopping the pass if one of them changed size. `make huf-repair` restarts the repair passes from the kept patched database, and `make huf-finish` the clock-wire check, fill and GDS from the last pass's result |
 | `make signoff` | both levels from whatever is missing: `signoff run signoff/dpe.toml` and the project's checks (`checks`, `check-floorplan`, `check-floorplan-fails`, `check-cases`) while `make huf` runs beside them, then `signoff run signoff/dpe_huf.toml` and the checks on its layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make huf-paths` | after `signoff-huf`: the worst setup paths at slow and hold paths at fast through the stepping's changed cells, on sign-off's layout and extraction (`scripts/huf_paths.tcl`; a report, not a check) |
 | `make views` | hand-off views of both steppings into `build/dpe/views` and `build/dpe/views_huf`: GDS, LEF, Liberty at slow, typical and fast (a session each), netlists with and without supplies, SPEF at the three corners, SDC of each mode, and the pin list |
@@ -175,33 +190,25 @@ engine's repair and the stepping's frozen clock wires, in 19 minutes beside an E
 Release 1.0 is signed off only as run release-1's databases; it does not rebuild elsewhere
 (Releases). Open, each also in `signoff/pending` where sign-off judges it:
 
-- Release 1.1 is not built: no clean `make signoff` of both steppings has run on main's flow.
-  Run route-20 built the base from an empty `build/` on one machine (not from a clean clone
-  in one `make signoff`), and the second clean run that must match the first within sign-off's
-  record tolerance has not run either.
-- `dpe:clocks` (route-20): one register, u_drain0/done_valid, 325 um from its leaf buffer, reads
-  163.98 ps of clock slew at typical against 150 ps, and 0.164 ns against the tree's budget of
-  0.140 ns in the project's clock check. The ECO's first pass now also moves a register to a
-  leaf at least 100 um nearer (f66be43); its ECO on route-20's routed base (run route-21) has
-  not been through sign-off.
-- The stepping has no layout on main's flow. With every clock net's wires kept (8f02d6a), its
-  patch pass on route-20's base left 18 Metal2 shorts between kept clock wires and the pins or
-  wires of new cells through four routing rounds (the run was stopped there), since the router
-  may no longer move the clock wires. Since 37fcb0f the stepping's legalizations keep new cells
-  off the clock wires on Metal1 and Metal2 (placement blockages); that run (huf-9) has not
-  finished. The stepping's flow as it was before (4533f7c) routes clock nets again: on the same
-  base its patch pass had changed 11 of 2,249 clock nets by its second routing round, which
-  `make check-clock-wires` (new) fails. So `dpe_huf` is not signed off on main, and its power,
-  clock figures and frozen exceptions by rule are not measured there.
+- Release 1.1 is not built: no clean `make signoff` of both steppings has run on main's flow
+  from a clean clone. Runs route-21 and huf-10 built both steppings in one `build/` on one
+  machine (the base from empty), and the second clean run that must match the first within
+  sign-off's record tolerance has not run either.
+- The stepping's repair passes free a kept base cell for a resizer call that would buffer
+  before it (13 calls on huf-10, FLW-0908); the cell keeps its master and place, and the pass
+  stops if the resizer gave it another, but the net on its input pin changes.
+- In huf-10's patch pass and first repair pass, the legalization left three and two antenna
+  diodes under clock wires after four tries (FLW-0906, a warning); the routing rounds after
+  routed clean and the clock-wire check passed.
 - Power: the locked goal is at most 40 mW on the workload run at typical on both steppings.
   Release 1.0 reads 44.96 and 45.97 mW; a rebuild of it 62.61 and 63.86 mW (`runs/power-1.rst`).
-  Main's tree reads 36.72 mW on `dpe` in run route-20's sign-off (clock group 19.55 mW); the
-  stepping is not measured on it.
+  Main's layouts read 36.69 mW on `dpe` (route-21) and 37.69 mW on `dpe_huf` (huf-10), clock
+  groups 19.51 and 19.64 mW.
 - Clock tree budget (specification, Clock tree): insertion delay 2.7 ns, skew 0.60 ns at slow,
   140 ps of register clock slew at typical. Release 1.0 is over it (2.800 ns, 0.644 ns,
-  146.3 ps). Route-20's final layout meets insertion delay and skew (2.489 and 0.556 ns at slow
-  on sign-off's extraction) and misses the slew at one register (above). Its routed base was
-  over the skew budget (0.651 ns) before the ECO delayed early leaves.
+  146.3 ps). Main's layouts meet it: 2.490 and 0.557 ns and 70 ps on `dpe` (route-21), 2.511
+  and 0.556 ns and 70 ps on `dpe_huf` (huf-10). Route-21's routed base was over the skew
+  budget (0.651 ns) before the ECO delayed early leaves.
 - The ECO's pass gate reached a full build in route-20: it stopped the first start, whose first
   pass left the skew worse than its input and over the budget, and passed the final result.
   Route-18's DRT-0222 (no guide at the driver of a net from which a register was moved) did
@@ -219,6 +226,6 @@ Release 1.0 is signed off only as run release-1's databases; it does not rebuild
 - The protocol model of one bank and the RTL's grant check assert that the host read asks
   again for the same bank after a refusal, which the grant copy relies on; the bench cannot
   see the difference at the ports (verification plan).
-- The integration notes still give release 1.0's insertion delay and skew; main's tree reads
-  2.489 ns and 0.556 ns at slow on route-20 (not a release), and the figures that the chip's
-  tree must match come with release 1.1.
+- The integration notes give release 1.0's insertion delay and skew, with main's (route-21
+  and huf-10, not a release) beside them; the figures that the chip's tree must match come with
+  release 1.1.
