@@ -116,6 +116,12 @@ The ECO's extraction of the final layout::
    clock_wires: 2252 clock nets (2166 routed), wires hash 8e93f17a61dd82ef
    clock_wires: PASS: every clock net keeps its wire
 
+The check fails where a clock net's routing differs. ``make check-cases`` on this build moves
+one clock net by 2 um and sees it fail (``clock_wires: FAIL: 1 clock nets differ from the first
+database``, run route-21's project checks), and on route-20's base the stepping's flow as it
+was before 8f02d6a had changed 11 of 2,249 clock nets by its patch pass's second routing round,
+which the check failed (that run was stopped there).
+
 .. image:: huf-10.png
    :width: 800
 
