@@ -523,3 +523,8 @@ ci-17 is the same sequence on a clean clone of commit f7e3a90, with the stepping
 new cells off the frozen clock wires and buffering before kept loads, run as CI runs it
 (``env -i``, an empty ``HOME``) beside run huf-10's third sign-off (``signoff run -j 6``). It
 passed all eight steps in 16 minutes (931 s).
+
+ci-18 is the same sequence on a clean clone of commit a0d4814, with the stepping's patch reading
+fill 0's grant pins from its synthesis and both steppings' sign-off records, run as CI runs it
+(``env -i``, an empty ``HOME``) on an otherwise idle machine. It passed all eight steps in
+10 minutes (598 s).

@@ -165,8 +165,8 @@ run ci-12 (6edaca8) in 14 minutes on an otherwise idle machine, CI itself on 4b4
 15 minutes (908 s), run ci-13 on 9bf0e3a, release 1.0's tree with its records, in
 14 minutes, and run ci-14 on 8e3f0ec, with stage fingerprints, in 29 minutes beside a detailed
 route and two global routes that held the machine, run ci-16 on 8f02d6a, with the fill
-engine's repair and the stepping's frozen clock wires, in 19 minutes beside an ECO run, and run
-ci-17 on f7e3a90 in 16 minutes beside a sign-off.
+engine's repair and the stepping's frozen clock wires, in 19 minutes beside an ECO run, run
+ci-17 on f7e3a90 in 16 minutes beside a sign-off, and run ci-18 on a0d4814 in 10 minutes.
 
 ## Make targets
 
